@@ -203,6 +203,7 @@ Bits        Name    Meaning
 
 Slice SRAM numbers are 0 to ``ENTRIES``-1 for the entry SRAMs and 48 to
 48+``ceil(ENTRIES/16)``-1 for the metadata SRAMs (48, 49 and 50 at plan).
+This numbering holds for every ``ENTRIES`` of the accepted range, up to 48.
 Unused bits of ``CMD`` are ignored. A command with OP 3, with TABLE 3 on a
 read or write, with an SRAM or action table number that does not exist, or
 with a slice address above 63 is answered with SLVERR and has no effect.
@@ -214,8 +215,10 @@ Command        Effect
 index write    word ADDR = ``DATA[0]``, check bits from the hardware or RAW
 action write   word ADDR of table SRAM = ``DATA[0]``, likewise
 slice write    word ADDR of SRAM SRAM in slice SLICE = ``DATA[7:0]``
-index read     ``DATA[0]`` = corrected data, ``DATA[1]`` = stored check bits
-               in [6:0] and 0 above, ``STATUS.RD_CORR`` and ``RD_UNCORR``
+index read     ``DATA[0]`` = corrected data (the stored data bits when
+               uncorrectable), ``DATA[1]`` = stored check bits in [6:0] and 0
+               above, ``STATUS.RD_CORR`` and ``RD_UNCORR``; ``DATA[7:2]``
+               unchanged
 action read    the same for word ADDR of table SRAM
 slice read     ``DATA[7:0]`` = the word
 init           zero into every word of every table (all slices)
@@ -300,7 +303,7 @@ Address     Register            Access  Description
 0x0000      ``ID``              RO      [31:16] 0x4841, [15:8] action tables, [7:0] ``ENTRIES``
 0x0004      ``CTRL``            RW      [0] ENABLE: ``hdr_ready`` may be 1
 0x0008      ``STATUS``          RO/W1C  see below
-0x000C      ``CMD``             RW      table command; a read returns the last command
+0x000C      ``CMD``             RW      table command; a read returns the last valid command
 0x0010      ``DEFAULT_ACTION``  RW      [31:0] action of a miss or an error, steering
 0x0040+4i   ``KEY_OFFSET[i]``   RW      [5:0] header byte of key byte i, i = 0 to 15, steering
 0x0080+4j   ``INDEX_BIT[j]``    RW      [6:0] key bit of index bit j, j = 0 to 10, steering
@@ -310,7 +313,9 @@ Address     Register            Access  Description
 0x0208+16t  ``ECC_LAST[t]``     RW      [31] valid, [10:0] address of the last failing word; a write clears
 ==========  ==================  ======  ============================================
 
-Unused register bits read 0 and are not stored. The ECC registers exist for
+Unused register bits read 0 and are not stored. A write to ``STATUS`` is
+answered OKAY and changes only ``CLK_RESET``. Init leaves the error counters
+as they are. A miss reads no action word. The ECC registers exist for
 t = 0 (the index table) and t = 1 to ``ceil(ENTRIES/8)`` (action table t-1).
 ``ECC_LAST`` takes the address of every corrected or uncorrectable word.
 
