@@ -1,0 +1,300 @@
+HARRIER-ACL design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it. They had only the specification and the plan, worked concrete cases
+through the plan step by step and recomputed its budgets, and reported only
+faults they could show with a failing case. Every finding below is fixed in
+HARRIER-ACL plan and, where it concerns the ports and registers, in
+HARRIER-ACL interface. A second review of the plan gave the cases N1 to N5.
+
+Tests are runs of the top-level testbench (plusarg ``+test=NAME``). A test is
+marked as written where it stands in the testbench's run list, and a layout run
+as pending until it has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 12 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - After an odd number of AXI transfers, ``rst_n`` alone clears only the
+       ``clk`` half of each toggle pair, so the bridge replays the last request
+       or answers a later read with stale data.
+     - serious
+     - Both halves of every toggle pair clear when either reset is asserted,
+       each from that reset's copy in its own domain, and the AXI readies stay
+       low until both domains are out of reset. The outcome of an outstanding
+       request is set by N1 and N4.
+     - reset_clk, reset_axi, reset_both
+     - test written
+   * - R2
+     - With ``hdr_valid`` high a key is accepted at the first edge after
+       ``rst_n`` falls and then lost, and with clocks stopped at power-up the
+       readies show random values.
+     - serious
+     - The readies were first ANDed with the synchronizer outputs. That fix is
+       replaced by N2, and both clocks must run during either reset.
+     - reset_clk, reset_axi, reset_both
+     - test written
+   * - R3
+     - A table slot forced at the index SRAM loses a key's read, and one forced
+       at the queue head adds a cycle per write, so after four writes an
+       unchained key takes 23 cycles.
+     - serious
+     - Every table access rides a one-cycle bubble made by lowering
+       ``hdr_ready``, and the queue head never stalls for it.
+     - updates, workload
+     - test written
+   * - R4
+     - An index write at the index stage overtakes keys that read the old word
+       but are dispatched later, so a bucket move gives a miss that matches
+       neither table state.
+     - serious
+     - One ordering point. The access token enters at the index stage in a
+       bubble and passes the issue queue in key order, so keys before the
+       command see the old word of every table and keys after it the new.
+     - updates
+     - test written
+   * - R5
+     - The planned double-width bus wire does not exist on M7, whose widths are
+       32, 160 and 288 nm, because 160 nm needs 304 nm of space and only
+       224 nm lies between reserved tracks.
+     - serious
+     - Minimum width, one bit per group of four tracks on the middle free
+       track, 1,088 groups. The router ignores the width table, so sign-off DRC
+       is the check for a wide M7 wire.
+     - product-rule report
+     - run pending
+   * - R6
+     - The bus output path (flop 111, BUFx12f 60, wire 113, strip buffer
+       70 ps) comes to 354 ps in RVT, 372 ps with OCV, against the 300 ps left
+       by the 393 ps budget.
+     - serious
+     - SLVT flops and buffers on both bus paths, a slice as flat as 1.2:1
+       allows, and the whole path budgeted.
+     - pkt_wr port slack at SS
+     - run pending
+   * - R7
+     - The farthest slice clock pin needs about 300 ps of RVT buffers against
+       the 250 ps planned for it.
+     - serious
+     - LVT clock buffers at both levels, 280 ps to the slice pin and 280 ps
+       inside including clock gates, 560 ps of 650.
+     - flat insertion and skew script
+     - run pending
+   * - R8
+     - In the slice's edge-10 cycle the match register, the 395 um wire to the
+       band, a first select and a full 2-way node take 798 ps (838 ps with
+       OCV) against 693 ps.
+     - serious
+     - Match bits are registered in the band, priority compares use the
+       metadata alone while entries are compared, and after edge 11 the tree
+       only selects. The slice keeps six cycles.
+     - placed timing of the slice
+     - run pending
+   * - R9
+     - Chained keys do not hold ``hdr_ready`` low, so the queue fills and an
+       unchained key comes back 76 cycles later.
+     - minor
+     - ``hdr_ready`` is low for max(c) cycles after each chained key, and the
+       holds add up.
+     - chains
+     - test written
+   * - R10
+     - Edge 15 holds three compare levels and a loop.
+     - minor
+     - The 4-way merge from all six pairwise compares at edge 15, and the chain
+       accumulation alone at edge 16.
+     - placed timing of the top
+     - run pending
+   * - R11
+     - The placed count is well above the synthesized one (hold buffers on
+       about 1,370 SRAM inputs a slice, 8 to 24% growth), and the slice was
+       sized at 57% before growth.
+     - minor
+     - ``ENTRIES`` is set from the placed count after the first placement, and
+       the slice is sized for 56% after growth (about 139,000 um2).
+     - utilization script
+     - run pending
+   * - R12
+     - The die height does not add up, since 15 + 350 + 190 + 350 + 15 is
+       920 um, not 910.
+     - minor
+     - The outline is recomputed with the flatter slice,
+       15 + 345 + 190 + 345 + 15 = 910 um.
+     - floorplan outline report
+     - run pending
+   * - R13
+     - The kit's 2048x39 model ORs writes, so init cannot clear an X or random
+       word, and the 64x256 has only an empty stub.
+     - minor
+     - Own models for both macros that overwrite on a write, drive X after a
+       disabled cycle and corrupt the array on an X address or write enable,
+       used as the macro models at both levels.
+     - init
+     - test written
+   * - R14
+     - A gated register with a synchronous reset is not reset while its gate
+       is off, so a configuration register keeps a 1 from an all-ones start.
+     - minor
+     - The reset is ORed into the enable of every gate in front of a reset
+       register, and the test enable of inferred gates is tied to
+       ``scan_en``.
+     - reset_both, xprop, scan shift simulation
+     - test written, run pending
+   * - R15
+     - ``aresetn`` alone while the engine is busy (about 48 ``clk`` cycles for
+       an access, 2,048 for init) lets software stage data or start a command
+       that the old access then overwrites or answers.
+     - minor
+     - After ``aresetn`` the AXI readies stay low until the table access engine
+       is idle.
+     - reset_axi
+     - test written
+   * - R16
+     - A configuration write while keys flow can give one key its low byte
+       select from the old offset and its high one from the new.
+     - minor
+     - Steering configuration is applied in a bubble, and each stage changes
+       over when the bubble passes it, so a key uses one configuration.
+     - updates
+     - test written
+   * - R17
+     - At a chain wrap from bucket 63 to bucket 0, a tie decided by slot order
+       would pick the wrong rule.
+     - minor
+     - No change. The tie rule already compares the full rule index, so the
+       rule in bucket 0 wins, and the case is kept as a test.
+     - chains, cases
+     - test written
+   * - R18
+     - The plan left open the reset lengths with both clocks running, the
+       sticky reset status bit, the bus ranks' reset, the ECC outcomes, the
+       ``clk`` to ``aclk`` port offset and the slice arrangement at 24 and 48
+       entries.
+     - minor
+     - Settled in HARRIER-ACL interface (resets, status, ECC), in HARRIER-ACL
+       integration notes (offset) and in HARRIER-ACL plan (arrangement, and no
+       reset on the bus ranks).
+     - reset_both, ecc, floorplan outline report
+     - test written, run pending
+   * - R19
+     - Software can restage the data registers while a command waits up to 32
+       cycles for its slot, so the table gets the new word 0 with the old
+       words 1 to 7.
+     - minor
+     - The command's write response comes when its access is done, and the
+       front end takes one request at a time, so a restaging write waits for
+       that response.
+     - updates
+     - test written
+   * - R20
+     - The slice has no table access paths, and a plain 256-bit write and
+       43:1 read-back would cost about 1,000 flops and 6,000 cells a slice and
+       about 650 vertical signals a channel.
+     - minor
+     - Write data travels with the key copies, read data returns through a
+       pipelined selection at the lookup's latency, and channels are about
+       30 um.
+     - slice_access, slice global-route congestion
+     - test written, run pending
+   * - R21
+     - An index bit can be any of the 512 header bits, but two 8:1 levels
+       reach only 64 of them.
+     - minor
+     - A 64:1 stage and then an 8:1 stage, with the bit position computed when
+       the configuration is written.
+     - cases
+     - test written
+   * - R22
+     - Above 40 entries a sixth SRAM row makes the bus wire about 412 um with a
+       far-end slew of about 395 ps against 320 ps, and a low cell count could
+       push ``ENTRIES`` to 48.
+     - minor
+     - The bus bounds the slice height near 350 um, so ``ENTRIES`` above 42
+       cannot be floorplanned. If the count calls for more, the planned size
+       is corrected in the documents with this reason.
+     - bus slew at SS on the placed top
+     - run pending
+   * - R23
+     - SEC-DED correction of the index word (about 390 ps) with the wire to the
+       centre and the queue write does not fit one cycle.
+     - minor
+     - Raw word at edge 4, corrected word at edge 5, dispatch or queue write at
+       edge 6, so the latency is 20 of 22.
+     - placed timing of the top
+     - run pending
+   * - R24
+     - On the bus input side SDFHx1 setup is about 85 ps at the far-end slew,
+       which leaves about 9 ps in RVT after the clock derate.
+     - minor
+     - SLVT port buffers and capture flops on the input side as well.
+     - pkt_wr port slack at SS
+     - run pending
+   * - R25
+     - A 24 um channel would carry about 926 vertical wires (write data, key,
+       a 256-bit read-back and controls) beside the SRAM pin escapes.
+     - minor
+     - Read-back of 64 bits per access, channels of about 30 um, and
+       congestion judged at global route on the first placed slice.
+     - slice global-route congestion
+     - run pending
+   * - N1
+     - A command waits in the issue queue when ``rst_n`` alone clears it, and
+       the front end, which is not reset, then waits forever or takes the
+       cleared toggle for a completion and answers OKAY.
+     - serious
+     - On ``rst_n`` the front end answers every request it had taken and not
+       answered exactly once with SLVERR, and ignores the response toggle until
+       both halves are clear. The addressed word may be old or new.
+     - reset_clk
+     - test written
+   * - N2
+     - Ready outputs ANDed with the synchronizer outputs fall asynchronously,
+       so a live master and the block can disagree on a transfer or go
+       metastable, which zero-delay simulation and timing analysis both hide.
+     - serious
+     - Every ready output is a plain flop on its port's clock, and reset
+       assertion is synchronized as well as release. Ready falls at the third
+       edge and the logic behind it is reset later (fifth ``clk`` edge, fourth
+       ``aclk`` edge), and the minimum lengths count these stages. This
+       replaces the fix of R2.
+     - reset_clk, reset_axi, reset_both
+     - test written
+   * - N3
+     - The bus packed into 280 um of M7 in mid-die leaves the inner 135 um of
+       each slice without M7 straps, so about 34 mA of SRAM current per slice
+       would flow sideways in M6.
+     - serious
+     - The bus is spread to 348 um with a VDD or VSS strap group after every
+       four bus groups, and the slice's drop analysis is fed only where the
+       top has straps.
+     - power grid and IR drop of the top
+     - run pending
+   * - N4
+     - A command that outlives an AXI reset completes after both response
+       halves have cleared, flips the ``clk`` half and so answers a request
+       that was never made, or the next read early with old data.
+     - serious
+     - When ``aresetn`` is asserted, the ``clk`` side marks a taken command as
+       abandoned, lets its access finish and does not flip the response toggle
+       for it.
+     - reset_axi
+     - test written
+   * - N5
+     - A slice table read returns one quarter of the word and three quarters of
+       other data, because the slots after the read carry lookups of other
+       buckets.
+     - serious
+     - A slice read is issued as four accesses that each re-read the address
+       and return one 64-bit quarter (``ta_quarter[1:0]`` in,
+       ``ta_rdata[63:0]`` out). Only one command is pending at a time, so no
+       write comes between them.
+     - slice_access
+     - test written
