@@ -255,7 +255,7 @@ Configuration ordering
 one of them is applied in a bubble like a table access, and every stage of
 the pipeline changes over when that bubble passes it. So each key uses one
 whole configuration, the old or the new, by acceptance order. The write
-response is returned once the bubble has entered the pipeline, so every key
+response is returned once the bubble has passed the last stage, so every key
 accepted after the response uses the new value. Reads of these registers
 return the last value written.
 
@@ -325,8 +325,6 @@ t = 0 (the index table) and t = 1 to ``ceil(ENTRIES/8)`` (action table t-1).
 ======  ============  ========================================================
 Bit     Name          Meaning
 ======  ============  ========================================================
-0       BUSY          a command or a configuration change is in progress
-1       INIT          an init command is in progress
 2       CLK_RESET     sticky: the ``clk`` domain was reset; write 1 to clear
 4       RD_CORR       the last index or action read command corrected its word
 5       RD_UNCORR     the last index or action read command was uncorrectable
@@ -353,13 +351,18 @@ Minimum lengths, with both clocks running:
 ==========  ====================================  ===============================
 Reset       Minimum length                        Derived from
 ==========  ====================================  ===============================
-``rst_n``   8 ``clk`` cycles (4 ``aclk`` cycles)  2 ``aclk`` synchronizer stages
-                                                  and the clearing stage, 2
-                                                  ``clk`` stages and 3 reset
-                                                  pipeline stages to the slices
-``aresetn`` 4 ``aclk`` cycles (8 ``clk`` cycles)  2 ``aclk`` synchronizer stages
-                                                  and 2 clearing stages, and the
-                                                  ``clk`` side's 2 stages
+``rst_n``   8 ``clk`` cycles (4 ``aclk`` cycles)  the ``aclk`` copy of ``rst_n``
+                                                  must see it at one ``aclk``
+                                                  edge (2 ``aclk`` cycles), and
+                                                  the ``clk`` side needs 2
+                                                  synchronizer and 2 pipeline
+                                                  stages; 8 leaves a margin
+``aresetn`` 4 ``aclk`` cycles (8 ``clk`` cycles)  the ``aclk`` half of the request
+                                                  toggle clears 4 ``aclk`` edges
+                                                  after the pin falls, and the
+                                                  ``clk`` half, 2 synchronizer
+                                                  stages later, must still be
+                                                  held in reset when it does
 ==========  ====================================  ===============================
 
 ``rst_n`` alone
