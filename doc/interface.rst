@@ -158,9 +158,11 @@ that key (see configuration ordering below).
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A key accepted at edge 0 (``hdr_valid`` and ``hdr_ready`` high) gives
-``res_valid`` at edge 20 when it meets no chained key ahead of it. The
-specification's limit is 22. A table access or a configuration change never
+A key accepted at edge 0 (``hdr_valid`` and ``hdr_ready`` sampled high)
+is in the result register from edge 19, so ``res_valid`` is first sampled high
+at edge 20, when the key has no chain and meets no chained key ahead of it.
+The latency is 20 cycles against the specification's limit of 22. A chained
+key with max(c) = m takes 20 + m. A table access or a configuration change never
 adds to the latency of a key, because it takes an empty slot of its own.
 
 Without chains, table traffic or configuration writes, ``hdr_ready`` stays 1

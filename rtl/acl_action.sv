@@ -1,0 +1,223 @@
+// Rule index, action tables and action word correction.
+// The last slot of a lookup gets its rule index at edge 17, which selects the
+// table and word. The SRAM captures them at edge 18, and the raw word of the
+// table that was read is registered at edge 19. Action tokens use the same port.
+module acl_action
+  import acl_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset,
+
+  // running best and slot control at edge 16
+  input  logic                          lookup_16,
+  input  logic                          last_16,
+  input  logic                          error_16,
+  input  logic                          hit_16,
+  input  logic [1:0]                    slice_16,
+  input  logic [BUCKET_W-1:0]           bucket_16,
+  input  logic [ENTRY_W-1:0]            entry_16,
+  input  logic                          token_16,
+  input  logic [2:0]                    token_kind_16,
+  input  logic [SRAM_SEL_W-1:0]         token_sram_16,
+  input  logic [TABLE_ADDR_W-1:0]       token_addr_16,
+  input  logic [ECC_WORD_W-1:0]         tok_word,
+
+  // slot at edge 19 and its corrected action word
+  output logic                          result_19,
+  output logic                          hit_19,
+  output logic                          error_19,
+  output logic [RULE_W-1:0]             rule_19,
+  output logic                          read_19,
+  output logic [2:0]                    table_19,
+  output logic [TABLE_ADDR_W-1:0]       addr_19,
+  output logic                          token_19,
+  output logic [2:0]                    token_kind_19,
+  output logic [ECC_DATA_W-1:0]         action_19,
+  output logic [ECC_CHECK_W-1:0]        check_19,
+  output logic                          corrected_19,
+  output logic                          uncorrectable_19
+);
+
+  localparam logic [2:0] KIND_ACTION_READ = 3'd2;
+  localparam logic [2:0] KIND_ACTION_WRITE = 3'd3;
+  localparam logic [2:0] KIND_INIT = 3'd7;
+
+  // rule index, table select and address (edge 17)
+  logic                         result;
+  logic [RULE_W-1:0]            rule;
+  logic                         token_read;
+  logic                         token_write;
+  logic                         token_init;
+
+  assign result = lookup_16 & last_16;
+  assign rule = rule_index(slice_16, bucket_16, entry_16);
+  assign token_read = token_16 & (token_kind_16 == KIND_ACTION_READ);
+  assign token_write = token_16 & (token_kind_16 == KIND_ACTION_WRITE);
+  assign token_init = token_16 & (token_kind_16 == KIND_INIT) & ~token_sram_16[5];
+
+  logic                         result_17;
+  logic                         hit_17;
+  logic                         error_17;
+  logic [RULE_W-1:0]            rule_17;
+  logic                         read_17;
+  logic [2:0]                   table_17;
+  logic                         token_17;
+  logic [2:0]                   token_kind_17;
+  logic [ACTION_TABLES-1:0]     enable_17;
+  logic                         write_17;
+  logic [TABLE_ADDR_W-1:0]      addr_17;
+  logic [ECC_WORD_W-1:0]        wdata_17;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_17 <= 1'b0;
+      hit_17 <= 1'b0;
+      read_17 <= 1'b0;
+      token_17 <= 1'b0;
+      enable_17 <= '0;
+      write_17 <= 1'b0;
+    end else begin
+      result_17 <= result;
+      hit_17 <= result & hit_16;
+      read_17 <= (result & hit_16) | token_read;
+      token_17 <= token_16;
+      for (int t = 0; t < ACTION_TABLES; t++) begin
+        enable_17[t] <= (result & hit_16 & (rule[RULE_W-1:TABLE_ADDR_W] == 3'(t)))
+                      | ((token_read | token_write) & (token_sram_16 == SRAM_SEL_W'(t)))
+                      | token_init;
+      end
+      write_17 <= token_write | token_init;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result) begin
+      error_17 <= error_16;
+    end
+    if (result & hit_16) begin
+      rule_17 <= rule;
+    end
+    if (token_16) begin
+      token_kind_17 <= token_kind_16;
+    end
+    if (result & hit_16) begin
+      table_17 <= rule[RULE_W-1:TABLE_ADDR_W];
+      addr_17 <= rule[TABLE_ADDR_W-1:0];
+    end else if (token_16) begin
+      table_17 <= token_sram_16[2:0];
+      addr_17 <= token_addr_16;
+    end
+  end
+
+  // The engine holds tok_word for the whole command; a local copy keeps the wire
+  // from the west end off the SRAM setup path.
+  always_ff @(posedge clk) begin
+    if (token_write | token_init) begin
+      wdata_17 <= tok_word;
+    end
+  end
+
+  // action tables
+  logic [ACTION_TABLES-1:0][ECC_WORD_W-1:0] read_word;
+
+  for (genvar t = 0; t < ACTION_TABLES; t++) begin : g_table
+    acl_sram_2048x39 u_sram (
+      .clk   (clk),
+      .ce    (enable_17[t]),
+      .we    (write_17),
+      .addr  (addr_17),
+      .wdata (wdata_17),
+      .rdata (read_word[t])
+    );
+  end
+
+  // slot control (edge 18)
+  logic                    result_18;
+  logic                    hit_18;
+  logic                    error_18;
+  logic [RULE_W-1:0]       rule_18;
+  logic                    read_18;
+  logic [2:0]              table_18;
+  logic [TABLE_ADDR_W-1:0] addr_18;
+  logic                    token_18;
+  logic [2:0]              token_kind_18;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_18 <= 1'b0;
+      hit_18 <= 1'b0;
+      read_18 <= 1'b0;
+      token_18 <= 1'b0;
+      result_19 <= 1'b0;
+      hit_19 <= 1'b0;
+      read_19 <= 1'b0;
+      token_19 <= 1'b0;
+    end else begin
+      result_18 <= result_17;
+      hit_18 <= hit_17;
+      read_18 <= read_17;
+      token_18 <= token_17;
+      result_19 <= result_18;
+      hit_19 <= hit_18;
+      read_19 <= read_18;
+      token_19 <= token_18;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_17) begin
+      error_18 <= error_17;
+    end
+    if (hit_17) begin
+      rule_18 <= rule_17;
+    end
+    if (read_17) begin
+      table_18 <= table_17;
+      addr_18 <= addr_17;
+    end
+    if (token_17) begin
+      token_kind_18 <= token_kind_17;
+    end
+    if (result_18) begin
+      error_19 <= error_18;
+    end
+    if (hit_18) begin
+      rule_19 <= rule_18;
+    end
+    if (read_18) begin
+      table_19 <= table_18;
+      addr_19 <= addr_18;
+    end
+    if (token_18) begin
+      token_kind_19 <= token_kind_18;
+    end
+  end
+
+  // raw word of the table that was read (edge 19)
+  logic [ECC_WORD_W-1:0] raw_19;
+  logic [ECC_WORD_W-1:0] table_word;
+
+  always_comb begin
+    table_word = '0;
+    for (int t = 0; t < ACTION_TABLES; t++) begin
+      table_word = table_word | ({ECC_WORD_W{table_18 == 3'(t)}} & read_word[t]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_18) begin
+      raw_19 <= table_word;
+    end
+  end
+
+  // correction, registered by the result stage at edge 20
+  acl_ecc_decode u_decode (
+    .word          (raw_19),
+    .data          (action_19),
+    .corrected     (corrected_19),
+    .uncorrectable (uncorrectable_19)
+  );
+
+  assign check_19 = raw_19[ECC_WORD_W-1:ECC_DATA_W];
+
+endmodule
