@@ -1,0 +1,70 @@
+# acl_slice layout settings for the stock flow, by stage
+ACL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ACL_FLOW := $(ACL_ROOT)/flow/acl_slice
+ACL_COMMON := $(ACL_ROOT)/flow/common
+
+export DESIGN_NAME = acl_slice
+export PLATFORM = asap7
+
+# netlist from synthesis, and the flow's constraints
+export SYNTH_NETLIST_FILES = $(ACL_ROOT)/build/acl_slice/synth/acl_slice.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(ACL_ROOT)/constraints/acl_slice.func.sdc
+
+# cells: RVT first (taps, ties, fillers), LVT and SLVT where timing needs them
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan: the outline follows from the SRAM count at 56% after growth. Scan flops
+# (SDFHx1 is 1.35 um wide against 1.08), hold buffers on about 1,400 SRAM inputs and
+# repair are taken to bring the synthesized cells to 1.8 times their area, so 40
+# entries (66,912 um2 of SRAM, 5,409 um2 of cells) give 136,900 um2. The aspect aim
+# of 1.18 keeps the outline under 1.2:1 after snapping to rows and sites, about
+# 402 x 341 um. The band above the 238 um SRAM stack keeps at least 100 um for the
+# port registers, channel heads, the 46.8 um metadata SRAMs and the tree. Plain
+# channels of 5.4 um (100 sites, under the 12 um limit) leave about 30 um to each
+# logic channel.
+export PRE_FLOORPLAN_TCL = $(ACL_FLOW)/outline.tcl
+export ACL_UTILIZATION = 56
+export ACL_ASPECT = 1.18
+export ACL_CELL_GROWTH = 1.8
+export ACL_BAND_MIN = 100
+export ACL_CHANNEL_MIN = 26
+export ACL_PLAIN_CHANNEL = 5.4
+export POST_FLOORPLAN_TCL = $(ACL_COMMON)/scan_replace.tcl
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_EXCLUDE = reset?_DFF_*
+export MACRO_PLACEMENT_TCL = $(ACL_FLOW)/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export TAPCELL_TCL = $(ACL_FLOW)/tapcell.tcl
+export PDN_TCL = $(ACL_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(ACL_COMMON)/supply_pins.tcl
+export SUPPLY_PIN_LAYER = M6
+
+# placement: chains after the first placement, pins on the north edge
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ACL_COMMON)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export PRE_IO_PLACEMENT_TCL = $(ACL_FLOW)/pins.tcl
+export PLACE_PINS_ARGS = -corner_avoidance 5
+export PLACE_DENSITY = 0.5
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
+export PRE_DETAIL_PLACE_TCL = $(ACL_COMMON)/padding.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(ACL_COMMON)/place_repair_setup.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(ACL_COMMON)/post_place_repair.tcl
+
+# routing layers: the slice routes up to M6
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# clock tree, not built yet: LVT buffers, for 280 ps of insertion inside the slice
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(ACL_COMMON)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ACL_COMMON)/padding.tcl
+
+# reports
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,89 @@
+# Product rules, tightening the kit. Source this file, then call what the stage needs:
+#   product_padding               before every legalization (placement, tree, repair)
+#   product_clock_rule LAYERS     after the clock tree, on the non-leaf clock nets
+#   product_m7_reserve            at the top, after the floorplan
+# Padding, rule and reserve are all written to the database or the placer's settings.
+
+# One site on each side of scan flops, clock gates and every cell with five or more
+# signal pins, to leave room for their pin access
+proc product_padding {} {
+  set block [ord::get_db_block]
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] ne "CORE"} {
+        continue
+      }
+      set signals 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+          incr signals
+        }
+      }
+      set name [$master getName]
+      if {$signals >= 5 || [string match SDF* $name] || [string match ICG* $name]} {
+        lappend masters $name
+      }
+    }
+  }
+  set_placement_padding -masters $masters -left 1 -right 1
+  utl::info FLW 930 "product rule: one site of padding on [llength $masters] masters"
+}
+
+# Non-leaf clock nets get double spacing on the given layers (M5 M6 in a slice,
+# M5 to M7 at the top). A net is a leaf when it drives registers or macros only.
+proc product_clock_rule {layers} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule clock_double_space]
+  if {$rule eq "NULL"} {
+    set spacing {}
+    foreach layer $layers {
+      lappend spacing "$layer 2x"
+    }
+    create_ndr -name clock_double_space -spacing [join $spacing " "]
+    set rule [$block findNonDefaultRule clock_double_space]
+  }
+  set trunks 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [string match INV* [$master getName]] \
+          || [string match ICG* [$master getName]]} {
+        set leaf 0
+      }
+    }
+    if {!$leaf} {
+      $net setNonDefaultRule $rule
+      incr trunks
+    }
+  }
+  utl::info FLW 931 "product rule: double spacing on $trunks non-leaf clock nets"
+}
+
+# One M7 track in four is kept free for chip-level wires, evenly over the die
+proc product_m7_reserve {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set layer [$tech findLayer M7]
+  set grid [$block findTrackGrid $layer]
+  set die [$block getDieArea]
+  set half [expr {[$layer getWidth] / 2}]
+  set reserved 0
+  set index 0
+  foreach x [$grid getGridX] {
+    if {$index % 4 == 2 && $x - $half >= [$die xMin] && $x + $half <= [$die xMax]} {
+      odb::dbObstruction_create $block $layer [expr {$x - $half}] [$die yMin] \
+        [expr {$x + $half}] [$die yMax]
+      incr reserved
+    }
+    incr index
+  }
+  utl::info FLW 932 "product rule: $reserved M7 tracks reserved"
+}

@@ -1,0 +1,33 @@
+# Verification targets: model, scenario files, benches and mutants through sign-off
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_OUT := build/signoff_runs
+
+.PHONY: model-test cases cases-check bench-slice bench-top mutants-slice mutants-top ci
+
+model-test:
+	$(PYTHON) model/test_acl_model.py
+
+cases:
+	$(PYTHON) tests/cases/gen_cases.py
+
+cases-check:
+	$(PYTHON) tests/cases/gen_cases.py --check
+
+# lock, design description and bench, at each level
+bench-slice:
+	$(SIGNOFF) run signoff/acl_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/acl_slice_bench
+
+bench-top:
+	$(SIGNOFF) run signoff/harrier_acl.toml --only lock,design,bench --out $(SIGNOFF_OUT)/harrier_acl_bench
+
+mutants-slice:
+	$(SIGNOFF) run signoff/acl_slice.toml --only mutants --out $(SIGNOFF_OUT)/acl_slice_mutants
+
+mutants-top:
+	$(SIGNOFF) run signoff/harrier_acl.toml --only mutants --out $(SIGNOFF_OUT)/harrier_acl_mutants
+
+# everything that continuous integration runs, in order, with a closing count
+ci:
+	bash scripts/ci.sh
