@@ -1,7 +1,8 @@
 // Error counters and last failing address of the index and action tables.
 // Table 0 counts the index events and table 1+t those of action table t. The
 // events are registered once on entry, because the action events come from the
-// far end of the spine. A clear from the registers wins over an event.
+// far end of the spine, and once more after the table decode, so that a counter
+// sees a plain event bit. A clear from the registers wins over an event.
 module acl_ecc_counters
   import acl_pkg::*;
 (
@@ -65,33 +66,110 @@ module acl_ecc_counters
     end
   end
 
-  // events per table
+  // events per table, registered
+  logic [ACTION_TABLES:0]  corr_table;
+  logic [ACTION_TABLES:0]  uncorr_table;
+  logic [TABLE_ADDR_W-1:0] index_last;
+  logic [TABLE_ADDR_W-1:0] action_last;
+
   always_comb begin
-    corr_event[0] = index_corr;
-    uncorr_event[0] = index_uncorr;
-    event_addr[0] = index_addr;
+    corr_table[0] = index_corr;
+    uncorr_table[0] = index_uncorr;
     for (int t = 1; t <= ACTION_TABLES; t++) begin
-      corr_event[t] = action_corr & (action_table == 3'(t - 1));
-      uncorr_event[t] = action_uncorr & (action_table == 3'(t - 1));
-      event_addr[t] = action_addr;
+      corr_table[t] = action_corr & (action_table == 3'(t - 1));
+      uncorr_table[t] = action_uncorr & (action_table == 3'(t - 1));
     end
   end
 
-  // saturating counters
+  always_ff @(posedge clk) begin
+    if (clk_rst) begin
+      corr_event <= '0;
+      uncorr_event <= '0;
+    end else begin
+      corr_event <= corr_table;
+      uncorr_event <= uncorr_table;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (index_corr | index_uncorr) begin
+      index_last <= index_addr;
+    end
+    if (action_corr | action_uncorr) begin
+      action_last <= action_addr;
+    end
+  end
+
+  always_comb begin
+    event_addr[0] = index_last;
+    for (int t = 1; t <= ACTION_TABLES; t++) begin
+      event_addr[t] = action_last;
+    end
+  end
+
+  // saturating counters, the correctable ones first
+  // Every counter keeps flags of its low nibbles being all ones and of its saturation,
+  // so that no carry or saturation test spans more than one nibble and a flag.
+  localparam int COUNTERS = 2 * (ACTION_TABLES + 1);
+  localparam int NIBBLES = 4;
+
+  logic [COUNTERS-1:0]              count_event;
+  logic [COUNTERS-1:0]              count_clear;
+  logic [COUNTERS-1:0][15:0]        count;
+  logic [COUNTERS-1:0][NIBBLES-2:0] nibble_full;
+  logic [COUNTERS-1:0]              count_full;
+  logic [COUNTERS-1:0][15:0]        count_next;
+  logic [COUNTERS-1:0][NIBBLES-2:0] nibble_full_next;
+  logic [COUNTERS-1:0]              count_full_next;
+
+  assign count_event = {uncorr_event, corr_event};
+  assign count_clear = {clear_uncorr, clear_corr};
+  assign corr_count = count[ACTION_TABLES:0];
+  assign uncorr_count = count[COUNTERS-1:ACTION_TABLES+1];
+
+  always_comb begin
+    for (int c = 0; c < COUNTERS; c++) begin
+      for (int g = 0; g < NIBBLES; g++) begin
+        logic [3:0] nibble;
+        logic       carry_in;
+        nibble = count[c][4 * g +: 4];
+        carry_in = 1'b1;
+        for (int h = 0; h < g; h++) begin
+          carry_in = carry_in & nibble_full[c][h];
+        end
+        for (int b = 0; b < 4; b++) begin
+          logic bit_carry;
+          bit_carry = carry_in;
+          for (int i = 0; i < b; i++) begin
+            bit_carry = bit_carry & nibble[i];
+          end
+          count_next[c][4 * g + b] = nibble[b] ^ bit_carry;
+        end
+        if (g < NIBBLES - 1) begin
+          nibble_full_next[c][g] = carry_in ? (nibble == 4'he) : nibble_full[c][g];
+        end
+      end
+      count_full_next[c] = (count[c] == 16'hfffe);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COUNTERS; c++) begin
+      if (clk_rst | count_clear[c]) begin
+        count[c] <= '0;
+        nibble_full[c] <= '0;
+        count_full[c] <= 1'b0;
+      end else if (count_event[c] & ~count_full[c]) begin
+        count[c] <= count_next[c];
+        nibble_full[c] <= nibble_full_next[c];
+        count_full[c] <= count_full_next[c];
+      end
+    end
+  end
+
+  // last failing address
   always_ff @(posedge clk) begin
     for (int t = 0; t <= ACTION_TABLES; t++) begin
-      if (clk_rst | clear_corr[t]) begin
-        corr_count[t] <= '0;
-      end else if (corr_event[t] & (corr_count[t] != 16'hffff)) begin
-        corr_count[t] <= corr_count[t] + 1'b1;
-      end
-
-      if (clk_rst | clear_uncorr[t]) begin
-        uncorr_count[t] <= '0;
-      end else if (uncorr_event[t] & (uncorr_count[t] != 16'hffff)) begin
-        uncorr_count[t] <= uncorr_count[t] + 1'b1;
-      end
-
       if (clk_rst | clear_last[t]) begin
         last_valid[t] <= 1'b0;
         last_addr[t] <= '0;

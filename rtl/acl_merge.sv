@@ -1,12 +1,15 @@
 // Slot control through the slices, slice result merge and chain accumulation.
 // The slices carry no tags, so a fixed pipe of slot control runs beside them from
-// edge 7 to 13. The four slice results of a slot are merged at edge 15 and held
-// against the best of the earlier slots of the same lookup at edge 16.
+// edge 7 to 13. The pairwise priority compares of the four slice results are
+// registered at edge 15 with the results themselves. At edge 16 the winner of the
+// slot is picked by those compares and held against the best of the earlier slots
+// of the same lookup, which every slice result is compared with in parallel.
 module acl_merge
   import acl_pkg::*;
 (
   input  logic                                 clk,
   input  logic                                 reset,
+  input  logic                                 scan_en,
 
   // slot control at edge 6
   input  logic                                 lookup_6,
@@ -150,93 +153,152 @@ module acl_merge
     end
   end
 
-  // 4-way merge (edge 15), where a tie goes to the lower slice
+  // Compares are built from groups of four bits, which are joined in one step, because
+  // synthesis otherwise chains a compare through every bit. The result is {a > b, a == b}.
+  function automatic logic [1:0] order(input logic [PRIO_W-1:0] a, input logic [PRIO_W-1:0] b);
+    logic [PRIO_W/4-1:0] greater;
+    logic [PRIO_W/4-1:0] equal;
+    logic                above;
+    for (int g = 0; g < PRIO_W / 4; g++) begin
+      greater[g] = a[4 * g +: 4] > b[4 * g +: 4];
+      equal[g] = a[4 * g +: 4] == b[4 * g +: 4];
+    end
+    order = {1'b0, &equal};
+    for (int g = 0; g < PRIO_W / 4; g++) begin
+      above = greater[g];
+      for (int h = g + 1; h < PRIO_W / 4; h++) begin
+        above = above & equal[h];
+      end
+      order[1] = order[1] | above;
+    end
+  endfunction
+
+  // pairwise priority compares (edge 15), where a tie goes to the lower slice
   logic [SLICES-1:0][SLICES-1:0] beats;
-  logic [SLICES-1:0]             winner;
-  logic                          slot_hit;
-  logic [PRIO_W-1:0]             slot_prio;
-  logic [1:0]                    slot_slice;
-  logic [BUCKET_W-1:0]           slot_bucket;
-  logic [ENTRY_W-1:0]            slot_entry;
 
   always_comb begin
     beats = '0;
     for (int i = 0; i < SLICES; i++) begin
       for (int j = i + 1; j < SLICES; j++) begin
-        beats[i][j] = hit_14[i] & (~hit_14[j] | (prio_14[i] >= prio_14[j]));
-        beats[j][i] = hit_14[j] & (~hit_14[i] | (prio_14[i] < prio_14[j]));
+        logic [1:0] pair;
+        pair = order(prio_14[i], prio_14[j]);
+        beats[i][j] = hit_14[i] & (~hit_14[j] | pair[1] | pair[0]);
+        beats[j][i] = hit_14[j] & (~hit_14[i] | ~(pair[1] | pair[0]));
       end
     end
-    for (int i = 0; i < SLICES; i++) begin
-      winner[i] = hit_14[i];
+  end
+
+  logic [SLICES-1:0][SLICES-1:0]   beats_15;
+  logic [SLICES-1:0][PRIO_W-1:0]   prio_15;
+  logic [SLICES-1:0][BUCKET_W-1:0] bucket_15;
+  logic [SLICES-1:0][ENTRY_W-1:0]  entry_15;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
       for (int j = 0; j < SLICES; j++) begin
-        if (j != i) begin
-          winner[i] = winner[i] & beats[i][j];
+        beats_15[s][j] <= beats[s][j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (lookup[14] & hit_14[s]) begin
+        prio_15[s] <= prio_14[s];
+        bucket_15[s] <= bucket_14[s];
+        entry_15[s] <= entry_14[s];
+      end
+    end
+  end
+
+  // slot winner and chain accumulation (edge 16)
+  // Every slice result is compared with the running best, so the winner only selects
+  // one of four finished compares. Ties go to the lower slice, bucket and entry, which
+  // order like the rule index, so the rule in bucket 0 still wins when a chain wraps
+  // from bucket 63.
+  logic [SLICES-1:0]   winner;
+  logic [SLICES-1:0]   better;
+  logic                fresh;
+  logic                replace;
+  logic [PRIO_W-1:0]   prio_16;
+  logic [PRIO_W-1:0]   slot_prio;
+  logic [1:0]          slot_slice;
+  logic [BUCKET_W-1:0] slot_bucket;
+  logic [ENTRY_W-1:0]  slot_entry;
+
+  assign fresh = first[15] | ~hit_16;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      winner[s] = 1'b1;
+      for (int j = 0; j < SLICES; j++) begin
+        if (j != s) begin
+          winner[s] = winner[s] & beats_15[s][j];
         end
       end
     end
   end
 
   always_comb begin
-    slot_hit = |hit_14;
+    for (int s = 0; s < SLICES; s++) begin
+      logic [1:0] prio_order;
+      logic [1:0] bucket_order;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [1:0] entry_order;
+      /* verilator lint_on UNUSEDSIGNAL */
+      logic       slice_earlier;
+      logic       slice_same;
+      prio_order = order(prio_15[s], prio_16);
+      bucket_order = order(PRIO_W'(bucket_16), PRIO_W'(bucket_15[s]));
+      entry_order = order(PRIO_W'(entry_16), PRIO_W'(entry_15[s]));
+      slice_earlier = 2'(s) < slice_16;
+      slice_same = 2'(s) == slice_16;
+      better[s] = prio_order[1]
+                | (prio_order[0] & slice_earlier)
+                | (prio_order[0] & slice_same & bucket_order[1])
+                | (prio_order[0] & slice_same & bucket_order[0] & entry_order[1]);
+    end
+  end
+
+  assign replace = lookup[15] & |(winner & ({SLICES{fresh}} | better));
+
+  always_comb begin
     slot_prio = '0;
     slot_slice = '0;
     slot_bucket = '0;
     slot_entry = '0;
     for (int s = 0; s < SLICES; s++) begin
-      slot_prio = slot_prio | ({PRIO_W{winner[s]}} & prio_14[s]);
+      slot_prio = slot_prio | ({PRIO_W{winner[s]}} & prio_15[s]);
       slot_slice = slot_slice | ({2{winner[s]}} & 2'(s));
-      slot_bucket = slot_bucket | ({BUCKET_W{winner[s]}} & bucket_14[s]);
-      slot_entry = slot_entry | ({ENTRY_W{winner[s]}} & entry_14[s]);
+      slot_bucket = slot_bucket | ({BUCKET_W{winner[s]}} & bucket_15[s]);
+      slot_entry = slot_entry | ({ENTRY_W{winner[s]}} & entry_15[s]);
     end
   end
-
-  logic                hit_15;
-  logic [PRIO_W-1:0]   prio_15;
-  logic [1:0]          slice_15;
-  logic [BUCKET_W-1:0] bucket_15;
-  logic [ENTRY_W-1:0]  entry_15;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      hit_15 <= 1'b0;
-    end else begin
-      hit_15 <= lookup[14] & slot_hit;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (lookup[14] & slot_hit) begin
-      prio_15 <= slot_prio;
-      slice_15 <= slot_slice;
-      bucket_15 <= slot_bucket;
-      entry_15 <= slot_entry;
-    end
-  end
-
-  // chain accumulation (edge 16)
-  // Ties compare slice, bucket and entry, which order like the rule index, so the rule in
-  // bucket 0 still wins when a chain wraps from bucket 63.
-  logic [PRIO_W-1:0] prio_16;
-  logic              better;
-
-  assign better = hit_15 & (~hit_16 | ({prio_15, ~slice_15, ~bucket_15, ~entry_15} > {prio_16, ~slice_16, ~bucket_16, ~entry_16}));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       hit_16 <= 1'b0;
     end else if (lookup[15]) begin
-      hit_16 <= hit_15 | (~first[15] & hit_16);
+      hit_16 <= (|winner) | (~first[15] & hit_16);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lookup[15] & (first[15] | better)) begin
-      prio_16 <= prio_15;
-      slice_16 <= slice_15;
-      bucket_16 <= bucket_15;
-      entry_16 <= entry_15;
-    end
+  // The running best loads behind a clock gate, so that the late replace decision
+  // meets only the gate's enable and no load multiplexer.
+  logic best_clock;
+
+  acl_clock_gate u_best_gate (
+    .clk     (clk),
+    .enable  (replace),
+    .scan_en (scan_en),
+    .gclk    (best_clock)
+  );
+
+  always_ff @(posedge best_clock) begin
+    prio_16 <= slot_prio;
+    slice_16 <= slot_slice;
+    bucket_16 <= slot_bucket;
+    entry_16 <= slot_entry;
   end
 
   always_ff @(posedge clk) begin

@@ -317,13 +317,13 @@ module harrier_acl
   // dispatch and chain sequencer (edge 6)
   logic [SLICES-1:0]                  lk_valid;
   logic [SLICES-1:0][BUCKET_W-1:0]    lk_bucket;
-  logic [KEY_W-1:0]                   lk_key;
+  logic [SLICES-1:0][KEY_W-1:0]       lk_key;
   logic [SLICES-1:0]                  ta_valid;
-  logic                               ta_write;
-  logic [SRAM_SEL_W-1:0]              ta_sram;
-  logic [BUCKET_W-1:0]                ta_addr;
-  logic [1:0]                         ta_quarter;
-  logic [WORD_W-1:0]                  ta_wdata;
+  logic [SLICES-1:0]                  ta_write;
+  logic [SLICES-1:0][SRAM_SEL_W-1:0]  ta_sram;
+  logic [SLICES-1:0][BUCKET_W-1:0]    ta_addr;
+  logic [SLICES-1:0][1:0]             ta_quarter;
+  logic [SLICES-1:0][WORD_W-1:0]      ta_wdata;
   logic                               lookup_6;
   logic                               first_6;
   logic                               last_6;
@@ -392,13 +392,13 @@ module harrier_acl
     .scan_out   (scan_out[8 + 16 * 0 +: 16]),
     .lk_valid   (lk_valid[0]),
     .lk_bucket  (lk_bucket[0]),
-    .lk_key     (lk_key),
+    .lk_key     (lk_key[0]),
     .ta_valid   (ta_valid[0]),
-    .ta_write   (ta_write),
-    .ta_sram    (ta_sram),
-    .ta_addr    (ta_addr),
-    .ta_quarter (ta_quarter),
-    .ta_wdata   (ta_wdata),
+    .ta_write   (ta_write[0]),
+    .ta_sram    (ta_sram[0]),
+    .ta_addr    (ta_addr[0]),
+    .ta_quarter (ta_quarter[0]),
+    .ta_wdata   (ta_wdata[0]),
     .ta_rvalid  (ta_rvalid[0]),
     .ta_rdata   (ta_rdata[0]),
     .sr_valid   (sr_valid[0]),
@@ -416,13 +416,13 @@ module harrier_acl
     .scan_out   (scan_out[8 + 16 * 1 +: 16]),
     .lk_valid   (lk_valid[1]),
     .lk_bucket  (lk_bucket[1]),
-    .lk_key     (lk_key),
+    .lk_key     (lk_key[1]),
     .ta_valid   (ta_valid[1]),
-    .ta_write   (ta_write),
-    .ta_sram    (ta_sram),
-    .ta_addr    (ta_addr),
-    .ta_quarter (ta_quarter),
-    .ta_wdata   (ta_wdata),
+    .ta_write   (ta_write[1]),
+    .ta_sram    (ta_sram[1]),
+    .ta_addr    (ta_addr[1]),
+    .ta_quarter (ta_quarter[1]),
+    .ta_wdata   (ta_wdata[1]),
     .ta_rvalid  (ta_rvalid[1]),
     .ta_rdata   (ta_rdata[1]),
     .sr_valid   (sr_valid[1]),
@@ -440,13 +440,13 @@ module harrier_acl
     .scan_out   (scan_out[8 + 16 * 2 +: 16]),
     .lk_valid   (lk_valid[2]),
     .lk_bucket  (lk_bucket[2]),
-    .lk_key     (lk_key),
+    .lk_key     (lk_key[2]),
     .ta_valid   (ta_valid[2]),
-    .ta_write   (ta_write),
-    .ta_sram    (ta_sram),
-    .ta_addr    (ta_addr),
-    .ta_quarter (ta_quarter),
-    .ta_wdata   (ta_wdata),
+    .ta_write   (ta_write[2]),
+    .ta_sram    (ta_sram[2]),
+    .ta_addr    (ta_addr[2]),
+    .ta_quarter (ta_quarter[2]),
+    .ta_wdata   (ta_wdata[2]),
     .ta_rvalid  (ta_rvalid[2]),
     .ta_rdata   (ta_rdata[2]),
     .sr_valid   (sr_valid[2]),
@@ -464,13 +464,13 @@ module harrier_acl
     .scan_out   (scan_out[8 + 16 * 3 +: 16]),
     .lk_valid   (lk_valid[3]),
     .lk_bucket  (lk_bucket[3]),
-    .lk_key     (lk_key),
+    .lk_key     (lk_key[3]),
     .ta_valid   (ta_valid[3]),
-    .ta_write   (ta_write),
-    .ta_sram    (ta_sram),
-    .ta_addr    (ta_addr),
-    .ta_quarter (ta_quarter),
-    .ta_wdata   (ta_wdata),
+    .ta_write   (ta_write[3]),
+    .ta_sram    (ta_sram[3]),
+    .ta_addr    (ta_addr[3]),
+    .ta_quarter (ta_quarter[3]),
+    .ta_wdata   (ta_wdata[3]),
     .ta_rvalid  (ta_rvalid[3]),
     .ta_rdata   (ta_rdata[3]),
     .sr_valid   (sr_valid[3]),
@@ -496,6 +496,7 @@ module harrier_acl
   acl_merge u_merge (
     .clk             (clk),
     .reset           (clk_rst),
+    .scan_en         (scan_en),
     .lookup_6        (lookup_6),
     .first_6         (first_6),
     .last_6          (last_6),
