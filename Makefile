@@ -3,16 +3,21 @@ include tools/tools.mk
 include flow/common/asap7.mk
 -include flow/harrier_acl/harrier_acl.mk
 include verify.mk
+include tools/equiv.mk
+include tools/fourstate.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_SDC_DIR := /opt/signoff
 
+# pictures of layouts, by the open GUI
+PICTURE_RUN = openroad -exit -no_splash -threads $(THREADS)
+
 .PHONY: all clean synth-slice floorplan-slice place-slice abstract-slice check-slice \
-  early-slice test-check-slice
+  early-slice test-check-slice cts-slice grt-slice route-slice gds-slice views-slice
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
-all: place-slice
+all: gds-slice views-slice
 
 # ---------------------------------------------------------------- slice
 
@@ -78,20 +83,91 @@ $(SLICE_BUILD)/place_timing.txt: $(SLICE_BUILD)/place.def flow/common/report_tim
 	mv $@.log $@
 	grep -E "^(cells|worst slack|tns)" $@
 
-# LEF and one timing view a corner of the placed slice, for the top's early runs
-abstract-slice: $(SLICE_BUILD)/abstract/acl_slice.lef
+# LEF and one timing view a corner of the placed slice, for early runs of the top
+abstract-slice: $(SLICE_BUILD)/abstract_placed/acl_slice.lef
 
-$(SLICE_BUILD)/abstract/acl_slice.lef: $(SLICE_BUILD)/place.def
+$(SLICE_BUILD)/abstract_placed/acl_slice.lef: $(SLICE_BUILD)/place.def flow/common/abstract.tcl
 	mkdir -p $(@D)
 	for corner in SS FF; do \
 	  libs="$(call kit_libs,SS,$(KIT_VTS)) $(KIT_SRAM_64X256_LIB)"; \
 	  [ $$corner = FF ] && libs="$(call kit_libs,FF,$(KIT_VTS)) $(KIT_SRAM_64X256_LIB)"; \
-	  DB_FILE=$(SLICE_PLACED) LIB_FILES="$$libs" CORNER=$$corner \
-	  SDC_FILE=constraints/acl_slice.func.sdc RC_FILE=$(KIT_DIR)/setRC.tcl NO_DRIVING_CELL=1 \
-	  LEF_FILE=$@ LIB_FILE=$(@D)/acl_slice_$$corner.lib \
+	  DB_FILE=$(SLICE_PLACED) LIB_FILES="$$libs" CORNER=$$corner SDC_FILE=constraints/acl_slice.func.sdc RC_FILE=$(KIT_DIR)/setRC.tcl \
+	  NO_DRIVING_CELL=1 LEF_FILE=$@ LIB_FILE=$(@D)/acl_slice_$$corner.lib \
 	  $(PNR_RUN) flow/common/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 \
 	    || (tail -20 $(@D)/abstract_$$corner.log; exit 1); \
 	done
+
+# Clock tree, with timing repair at both corners after it. The stock tree step starts
+# from the stock placement, so the repaired placement takes its place first.
+SLICE_LOGS := $(CURDIR)/$(SLICE_BUILD)/orfs/logs/asap7/acl_slice/base
+SLICE_REPORTS := $(CURDIR)/$(SLICE_BUILD)/orfs/reports/asap7/acl_slice/base
+
+cts-slice: $(SLICE_BUILD)/cts.def
+
+$(SLICE_BUILD)/cts.def: $(SLICE_BUILD)/place.def
+	cp $(SLICE_PLACED) $(SLICE_RESULTS)/3_place.odb
+	$(SLICE_ORFS) do-cts
+	DB_FILE=$(SLICE_RESULTS)/4_cts.odb DEF_FILE=$@ $(PNR_RUN) flow/common/write_def.tcl
+	grep -E "^stage|CTS-09(01|12|28)|FLW-095" $(SLICE_LOGS)/4_1_cts.log > $(SLICE_BUILD)/cts_figures.txt
+	cat $(SLICE_BUILD)/cts_figures.txt
+
+# Global route, its figures and a picture of the congestion. The router draws no
+# picture, so the open router routes the same placement again for it.
+grt-slice: $(SLICE_BUILD)/grt.def $(SLICE_BUILD)/grt_congestion.png
+
+$(SLICE_BUILD)/grt.def: $(SLICE_BUILD)/cts.def
+	$(SLICE_ORFS) do-5_1_grt
+	DB_FILE=$(SLICE_RESULTS)/5_1_grt.odb DEF_FILE=$@ $(PNR_RUN) flow/common/write_def.tcl
+	grep -E "^stage|GRT-(0096|0101|0102|0103|0111)|[Oo]verflow" $(SLICE_LOGS)/5_1_grt.log \
+	  > $(SLICE_BUILD)/grt_figures.txt
+	cat $(SLICE_BUILD)/grt_figures.txt
+
+$(SLICE_BUILD)/grt_congestion.png: $(SLICE_BUILD)/grt.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_64X256_LEF)" \
+	DEF_FILE=$< IMAGE_FILE=$@ ROUTE_LAYERS=M2-M6 CLOCK_LAYERS=M5-M6 HEATMAP=Routing \
+	$(PICTURE_RUN) flow/common/picture.tcl > $(SLICE_BUILD)/grt_congestion.log 2>&1 \
+	  || (tail -20 $(SLICE_BUILD)/grt_congestion.log; exit 1)
+
+# Detailed route, fill and the final database, DEF, netlist and parasitics
+route-slice: $(SLICE_BUILD)/final.def
+
+$(SLICE_BUILD)/final.def: $(SLICE_BUILD)/grt.def
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	cp $(SLICE_RESULTS)/6_final.def $@
+	grep -E "^stage|DRT-0199|Number of violations" $(SLICE_LOGS)/5_2_route.log $(SLICE_LOGS)/6_report.log \
+	  > $(SLICE_BUILD)/route_figures.txt
+	cat $(SLICE_BUILD)/route_figures.txt
+
+# GDS, merged by KLayout in the stock flow
+gds-slice: $(SLICE_BUILD)/final.gds
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def
+	$(SLICE_ORFS) do-gds
+	cp $(SLICE_RESULTS)/6_final.gds $@
+
+# Views for the top: LEF abstract, one timing view a corner, each in a session of its
+# own and from constraints without a driving cell, the netlist and the parasitics
+SLICE_VIEWS := $(SLICE_BUILD)/abstract
+
+views-slice: $(SLICE_VIEWS)/acl_slice.lef $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef
+
+$(SLICE_VIEWS)/acl_slice.lef: $(SLICE_BUILD)/final.def flow/common/abstract.tcl
+	mkdir -p $(@D)
+	for corner in SS FF; do \
+	  libs="$(call kit_libs,SS,$(KIT_VTS)) $(KIT_SRAM_64X256_LIB)"; \
+	  [ $$corner = FF ] && libs="$(call kit_libs,FF,$(KIT_VTS)) $(KIT_SRAM_64X256_LIB)"; \
+	  DB_FILE=$(SLICE_RESULTS)/6_final.odb SPEF_FILE=$(SLICE_RESULTS)/6_final.spef \
+	  LIB_FILES="$$libs" CORNER=$$corner SDC_FILE=constraints/acl_slice.func.sdc RC_FILE=$(KIT_DIR)/setRC.tcl \
+	  NO_DRIVING_CELL=1 CLOCK_TREE_BUILT=1 LEF_FILE=$@ LIB_FILE=$(@D)/acl_slice_$$corner.lib \
+	  $(PNR_RUN) flow/common/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 \
+	    || (tail -20 $(@D)/abstract_$$corner.log; exit 1); \
+	done
+
+$(SLICE_BUILD)/final.v: $(SLICE_BUILD)/final.def
+	cp $(SLICE_RESULTS)/6_final.v $@
+
+$(SLICE_BUILD)/final.spef: $(SLICE_BUILD)/final.def
+	cp $(SLICE_RESULTS)/6_final.spef $@
 
 # floorplan and scan targets of the placed slice
 check-slice: $(SLICE_BUILD)/place.def

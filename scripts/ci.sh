@@ -29,6 +29,7 @@ step cases make cases-check
 step bench-slice make bench-slice
 step bench-top make bench-top
 step fourstate make fourstate
+step fourstate-fails make fourstate-fault
 step mutants-slice make mutants-slice
 step mutants-top make mutants-top
 step synth-slice make synth-slice
@@ -37,11 +38,13 @@ step check-slice make check-slice
 step check-slice-fails make test-check-slice
 step early-slice make early-slice
 step equiv-slice make equiv-slice
+step equiv-slice-fails make equiv-slice-fault
 step synth-top make synth-top
 step place-top make place-top
 step check-top make check-top
 step early-top make early-top
 step equiv-top make equiv-top
+step equiv-top-fails make equiv-top-fault
 step gate make flow-gate
 
 echo
