@@ -1,0 +1,102 @@
+# harrier_acl functional mode (times in ps, loads in fF)
+
+# clocks
+create_clock -name clk -period 714 -waveform {0 357} [get_ports clk]
+create_clock -name aclk -period 1428 -waveform {0 714} [get_ports aclk]
+
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_clock_uncertainty -setup 43 [get_clocks aclk]
+set_clock_uncertainty -hold 8 [get_clocks aclk]
+
+# aclk comes from the chip's clock unit as clk divided by two, but both reach this block as
+# ports, which may be up to 20 ps apart. That offset is added to the larger of the two
+# uncertainties on every path between the clocks.
+set port_offset 20
+foreach {from to} {clk aclk aclk clk} {
+  set_clock_uncertainty -setup [expr {43 + $port_offset}] -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold [expr {8 + $port_offset}] -from [get_clocks $from] -to [get_clocks $to]
+}
+
+# test inputs held
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+# Every input is driven by a BUFx4f and every output sees 2 fF, about one BUFx4f input and
+# 10 um of wire to the neighbouring block.
+set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
+set_load 2.0 [all_outputs]
+
+# derates
+# 5% on cells and wires everywhere, 10% on the SRAMs, whose views are typical only
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
+
+# port budgets against the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set aclk_outside [at_mean_arrival aclk]
+
+# header, spine west
+set_input_delay {*}$clk_outside -max 321 [get_ports {hdr_valid hdr_key[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {hdr_valid hdr_key[*]}]
+set_output_delay {*}$clk_outside -max 286 [get_ports hdr_ready]
+set_output_delay {*}$clk_outside -min 0 [get_ports hdr_ready]
+
+# results, spine east
+set results [get_ports {res_valid res_hit res_error res_rule[*] res_action[*]}]
+set_output_delay {*}$clk_outside -max 357 $results
+set_output_delay {*}$clk_outside -min 0 $results
+
+# packet buffer bus, south in and north out
+set_input_delay {*}$clk_outside -max 393 [get_ports {pkt_wr_in[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {pkt_wr_in[*]}]
+set_output_delay {*}$clk_outside -max 393 [get_ports {pkt_wr_out[*]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {pkt_wr_out[*]}]
+
+# AXI4-Lite slave on aclk, spine west
+set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
+  s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready
+  s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_input_delay {*}$aclk_outside -max 571 $axi_inputs
+set_input_delay {*}$aclk_outside -min 0 $axi_inputs
+set_output_delay {*}$aclk_outside -max 571 $axi_outputs
+set_output_delay {*}$aclk_outside -min 0 $axi_outputs
+
+# scan ports, static in this mode
+# Chain 7 of the top is clocked by aclk, the other top chains and every slice chain by clk.
+set scan_inputs {}
+set scan_outputs {}
+for {set chain 0} {$chain < 72} {incr chain} {
+  if {$chain != 7} {
+    lappend scan_inputs "scan_in\[$chain\]"
+    lappend scan_outputs "scan_out\[$chain\]"
+  }
+}
+set_input_delay {*}$clk_outside -max 0 [get_ports $scan_inputs]
+set_input_delay {*}$clk_outside -min 0 [get_ports $scan_inputs]
+set_output_delay {*}$clk_outside -max 0 [get_ports $scan_outputs]
+set_output_delay {*}$clk_outside -min 0 [get_ports $scan_outputs]
+set_input_delay {*}$aclk_outside -max 0 [get_ports {scan_in[7]}]
+set_input_delay {*}$aclk_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$aclk_outside -max 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$aclk_outside -min 0 [get_ports {scan_out[7]}]
+
+# The scan ports are static while scan_en is low: the chip's test controller holds
+# scan_in and ignores scan_out outside shift mode, which times them at 200 MHz. Their
+# wires run up to 800 um between the west pins and the far slices, so setup is left to
+# shift mode here, and hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# resets
+# rst_n and aresetn are asynchronous inputs. Each reaches only the first stage of its own
+# two-flop synchronizer and the AND gates in front of the ready outputs, so the bound keeps
+# the wire short enough to settle within half a clk cycle, and hold is meaningless on it.
+set_max_delay 357 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
+set_false_path -hold -from [get_ports {rst_n aresetn}]
