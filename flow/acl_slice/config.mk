@@ -61,10 +61,34 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(ACL_COMMON)/post_place_repair.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-# clock tree, not built yet: LVT buffers, for 280 ps of insertion inside the slice
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export PRE_CTS_TCL = $(ACL_COMMON)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(ACL_COMMON)/padding.tcl
+# Clock tree: LVT buffers only, for about 280 ps of insertion inside the slice, and
+# skew bounded, or the tree builder spends it on timing. The product rule gives the
+# trunks double spacing, so the tree itself applies no rule. The SRAMs are taken off
+# the clock before the tree and hung on the register tree after it. Port budgets then
+# follow the tree, so the hook sources the constraints again before timing repair.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L -no_inverters -max_skew 40 -max_sink_slew 70 \
+  -apply_ndr none
+export PRE_CTS_TCL = $(ACL_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(ACL_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export ACL_SDC_FILE = $(SDC_FILE)
+
+# Repair at both corners. The SRAM inputs need 50 ps of hold at every corner, and
+# the margins cover the gap between estimated and extracted wires.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Global route: non-leaf clock nets on M5 and M6 (the product rule), leaf nets with
+# the signals
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(ACL_FLOW)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ACL_FLOW)/grt_post.tcl
+
+# Detailed route and finish. ASAP7 has no antenna rules, so the stock antenna repair
+# after global and detailed routing finds nothing to do. The platform has no metal
+# fill rules, so fill is the filler and decap cells of the platform in every gap.
+export POST_FINAL_REPORT_TCL = $(ACL_FLOW)/final_post.tcl
 
 # reports
 export SKIP_REPORT_METRICS = 1

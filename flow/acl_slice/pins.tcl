@@ -6,11 +6,24 @@ set die [$block getDieArea]
 set width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
 set height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
 
+# The lookup inputs stand in the middle 100 um, beside the clock. lk_valid and
+# ta_valid & ta_write enable the clock gates of the input register straight from the
+# pins, and a gate is clocked ahead of its registers by its whole subtree, so both the
+# gates and the key registers that they drive must stay close to the pins.
+set middle {}
 set signals {}
 foreach term [$block getBTerms] {
-  if {[$term getSigType] ni {POWER GROUND} && [$term getName] ne "clk"} {
-    lappend signals [$term getName]
+  set name [$term getName]
+  if {[$term getSigType] in {POWER GROUND} || $name eq "clk"} {
+    continue
+  }
+  if {[regexp {^(lk_valid|lk_key|lk_bucket|ta_valid|ta_write)} $name]} {
+    lappend middle $name
+  } else {
+    lappend signals $name
   }
 }
 set_io_pin_constraint -pin_names $signals -region top:*
+set_io_pin_constraint -pin_names $middle \
+  -region [format "top:%.3f-%.3f" [expr {$width / 2 - 50}] [expr {$width / 2 + 50}]]
 place_pin -pin_name clk -layer M5 -location [list [expr {$width / 2}] $height] -force_to_die_boundary
