@@ -54,8 +54,6 @@ module acl_slice
   logic [1:0]            in_quarter;
   logic [KEY_W-1:0]      in_key;
   logic [WORD_W-1:0]     in_wdata;
-  logic                  in_key_clock;
-  logic                  in_wdata_clock;
 
   // The input valid bits take rst_n itself, so that a slot is refused at every edge that
   // samples rst_n low and accepted at the next one. The output valid bits do the same.
@@ -77,25 +75,10 @@ module acl_slice
     in_quarter <= ta_quarter;
   end
 
-  acl_clock_gate u_in_key_gate (
-    .clk     (clk),
-    .enable  (lk_valid),
-    .scan_en (scan_en),
-    .gclk    (in_key_clock)
-  );
-
-  always_ff @(posedge in_key_clock) begin
+  // The key and write data registers load in every cycle. A clock gate enabled
+  // straight from the pins left no time for the wire within the port budget.
+  always_ff @(posedge clk) begin
     in_key <= lk_key;
-  end
-
-  acl_clock_gate u_in_wdata_gate (
-    .clk     (clk),
-    .enable  (ta_valid & ta_write),
-    .scan_en (scan_en),
-    .gclk    (in_wdata_clock)
-  );
-
-  always_ff @(posedge in_wdata_clock) begin
     in_wdata <= ta_wdata;
   end
 

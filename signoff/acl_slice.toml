@@ -18,6 +18,11 @@ sdc = ["constraints/acl_slice.shift.sdc"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
+# the index and action SRAMs of the top, which the slice's bench runs around it
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
