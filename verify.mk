@@ -31,3 +31,13 @@ mutants-top:
 # everything that continuous integration runs, in order, with a closing count
 ci:
 	bash scripts/ci.sh
+
+# negative slack or router violations that signoff/pending does not list
+.PHONY: flow-gate test-flow-gate
+flow-gate:
+	$(PYTHON) scripts/flow_gate.py \
+	  --level acl_slice build/acl_slice/place_timing.txt - \
+	  --level harrier_acl build/harrier_acl/place_timing.txt -
+
+test-flow-gate:
+	bash tests/flow_gate_fails.sh

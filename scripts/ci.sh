@@ -46,6 +46,7 @@ step early-top make early-top
 step equiv-top make equiv-top
 step equiv-top-fails make equiv-top-fault
 step gate make flow-gate
+step gate-fails make test-flow-gate
 
 echo
 for name in "${failures[@]}"; do
