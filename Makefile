@@ -5,6 +5,7 @@ include flow/common/asap7.mk
 include verify.mk
 include tools/equiv.mk
 include tools/fourstate.mk
+include tools/scanshift.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_SDC_DIR := /opt/signoff
