@@ -229,7 +229,9 @@ init           zero into every word of every table (all slices)
 
 A zero word is a valid SEC-DED code word, so after init every index word
 points every slice at bucket 0 with no chain, every entry matches and no
-rule is valid. No table is cleared by a reset: only init clears them.
+rule is valid. No table is cleared by a reset: only init clears them. Lookups before the
+first init read undefined words, so their results, and the ``hdr_ready``
+holds that chains in such words cause, are undefined as well.
 
 Ordering against lookups
 ~~~~~~~~~~~~~~~~~~~~~~~~

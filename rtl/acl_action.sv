@@ -1,21 +1,21 @@
 // Rule index, action tables and action word correction.
-// The last slot of a lookup gets its rule index at edge 17, which selects the
-// table and word. The SRAM captures them at edge 18, and the raw word of the
-// table that was read is registered at edge 19. Action tokens use the same port.
+// The last slot of a lookup brings its rule index from the merge and registers it
+// at edge 17 with the table and word it selects. The SRAM captures them at edge 18,
+// and the raw word of the table that was read is registered at edge 19, with the
+// chunk sums of its syndrome. Action tokens use the same port.
 module acl_action
   import acl_pkg::*;
 (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          scan_en,
 
   // running best and slot control at edge 16
   input  logic                          lookup_16,
   input  logic                          last_16,
   input  logic                          error_16,
-  input  logic                          hit_16,
-  input  logic [1:0]                    slice_16,
-  input  logic [BUCKET_W-1:0]           bucket_16,
-  input  logic [ENTRY_W-1:0]            entry_16,
+  input  logic                          found_16,
+  input  logic [RULE_W-1:0]             rule_16,
   input  logic                          token_16,
   input  logic [2:0]                    token_kind_16,
   input  logic [SRAM_SEL_W-1:0]         token_sram_16,
@@ -50,7 +50,7 @@ module acl_action
   logic                         token_init;
 
   assign result = lookup_16 & last_16;
-  assign rule = rule_index(slice_16, bucket_16, entry_16);
+  assign rule = rule_16;
   assign token_read = token_16 & (token_kind_16 == KIND_ACTION_READ);
   assign token_write = token_16 & (token_kind_16 == KIND_ACTION_WRITE);
   assign token_init = token_16 & (token_kind_16 == KIND_INIT) & ~token_sram_16[5];
@@ -78,11 +78,11 @@ module acl_action
       write_17 <= 1'b0;
     end else begin
       result_17 <= result;
-      hit_17 <= result & hit_16;
-      read_17 <= (result & hit_16) | token_read;
+      hit_17 <= found_16;
+      read_17 <= found_16 | token_read;
       token_17 <= token_16;
       for (int t = 0; t < ACTION_TABLES; t++) begin
-        enable_17[t] <= (result & hit_16 & (rule[RULE_W-1:TABLE_ADDR_W] == 3'(t)))
+        enable_17[t] <= (found_16 & (rule[RULE_W-1:TABLE_ADDR_W] == 3'(t)))
                       | ((token_read | token_write) & (token_sram_16 == SRAM_SEL_W'(t)))
                       | token_init;
       end
@@ -94,18 +94,42 @@ module acl_action
     if (result) begin
       error_17 <= error_16;
     end
-    if (result & hit_16) begin
-      rule_17 <= rule;
-    end
     if (token_16) begin
       token_kind_17 <= token_kind_16;
     end
-    if (result & hit_16) begin
-      table_17 <= rule[RULE_W-1:TABLE_ADDR_W];
-      addr_17 <= rule[TABLE_ADDR_W-1:0];
-    end else if (token_16) begin
+  end
+
+  // The rule, table and address load behind clock gates, so that found_16 meets two
+  // gate enables only. A slot holds a lookup or a token, never both, so token_16
+  // picks the source of the table and address.
+  logic rule_clock;
+  logic address_clock;
+
+  acl_clock_gate u_rule_gate (
+    .clk     (clk),
+    .enable  (found_16),
+    .scan_en (scan_en),
+    .gclk    (rule_clock)
+  );
+
+  acl_clock_gate u_address_gate (
+    .clk     (clk),
+    .enable  (found_16 | token_16),
+    .scan_en (scan_en),
+    .gclk    (address_clock)
+  );
+
+  always_ff @(posedge rule_clock) begin
+    rule_17 <= rule;
+  end
+
+  always_ff @(posedge address_clock) begin
+    if (token_16) begin
       table_17 <= token_sram_16[2:0];
       addr_17 <= token_addr_16;
+    end else begin
+      table_17 <= rule[RULE_W-1:TABLE_ADDR_W];
+      addr_17 <= rule[TABLE_ADDR_W-1:0];
     end
   end
 
@@ -194,8 +218,11 @@ module acl_action
   end
 
   // raw word of the table that was read (edge 19)
+  // The raw word and the decoder's chunk sums load behind a clock gate, so that the
+  // SRAM outputs meet the table select and the chunk sums only.
   logic [ECC_WORD_W-1:0] raw_19;
   logic [ECC_WORD_W-1:0] table_word;
+  logic                  raw_clock_19;
 
   always_comb begin
     table_word = '0;
@@ -204,14 +231,21 @@ module acl_action
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_18) begin
-      raw_19 <= table_word;
-    end
+  acl_clock_gate u_raw_gate_19 (
+    .clk     (clk),
+    .enable  (read_18),
+    .scan_en (scan_en),
+    .gclk    (raw_clock_19)
+  );
+
+  always_ff @(posedge raw_clock_19) begin
+    raw_19 <= table_word;
   end
 
   // correction, registered by the result stage at edge 20
   acl_ecc_decode u_decode (
+    .word_clock    (raw_clock_19),
+    .next_word     (table_word),
     .word          (raw_19),
     .data          (action_19),
     .corrected     (corrected_19),

@@ -73,9 +73,12 @@ module acl_engine
 
   logic [2:0]            kind;
   logic                  init_mode;
-  logic [COUNT_W-1:0]    issue_count;
   logic [COUNT_W-1:0]    issue_next;
-  logic [COUNT_W-1:0]    done_count;
+  logic [COUNT_W-1:0]    issue_carry;
+  logic                  issue_last;
+  logic [COUNT_W-1:0]    done_next;
+  logic                  done_last;
+  logic                  single_token;
   logic [COUNT_W-1:0]    last_token;
   logic                  take;
   logic                  done;
@@ -94,16 +97,28 @@ module acl_engine
     .word (encoded_word)
   );
 
+  // The carry into each bit of an increment is an AND of the lower bits, which
+  // synthesis builds as a tree and not as a ripple chain.
+  function automatic logic [COUNT_W-1:0] carries(input logic [COUNT_W-1:0] count);
+    for (int i = 0; i < COUNT_W; i++) begin
+      carries[i] = &(count | ~COUNT_W'((1 << i) - 1));
+    end
+  endfunction
+
   // token count
+  // The counters hold the number of the next token, and the flags say whether the
+  // current one is the last, so that a take or a done only selects registered values.
+  // The issue count also keeps the carries of its next increment, because tok_take
+  // comes late from hdr_valid and should meet no more than an AND and an XOR.
   always_comb begin
     case (kind)
       KIND_INIT: last_token = INIT_LAST;
       KIND_SLICE_READ: last_token = COUNT_W'(3);
       default: last_token = '0;
     endcase
+    single_token = (start_kind != KIND_INIT) & (start_kind != KIND_SLICE_READ);
     take = tok_req & tok_take;
-    issue_next = issue_count + 1'b1;
-    finish = busy & done & (done_count == last_token);
+    finish = busy & done & done_last;
   end
 
   // sequencing
@@ -113,8 +128,11 @@ module acl_engine
       kind <= '0;
       init_mode <= 1'b0;
       tok_req <= 1'b0;
-      issue_count <= '0;
-      done_count <= '0;
+      issue_next <= COUNT_W'(1);
+      issue_carry <= carries(COUNT_W'(1));
+      issue_last <= 1'b1;
+      done_next <= COUNT_W'(1);
+      done_last <= 1'b1;
       respond <= 1'b0;
     end else begin
       respond <= finish & !abandoned & !areset_clk;
@@ -124,21 +142,27 @@ module acl_engine
         kind <= start_kind;
         init_mode <= start_kind == KIND_INIT;
         tok_req <= 1'b1;
-        issue_count <= '0;
-        done_count <= '0;
+        issue_next <= COUNT_W'(1);
+        issue_carry <= carries(COUNT_W'(1));
+        issue_last <= single_token;
+        done_next <= COUNT_W'(1);
+        done_last <= single_token;
       end else begin
         if (take) begin
-          if (issue_count == last_token) begin
+          if (issue_last) begin
             tok_req <= 1'b0;
           end else begin
-            issue_count <= issue_next;
+            issue_next <= issue_next ^ issue_carry;
+            issue_carry <= carries(issue_next ^ issue_carry);
+            issue_last <= issue_next == last_token;
           end
         end
         if (busy & done) begin
           if (finish) begin
             busy <= 1'b0;
           end else begin
-            done_count <= done_count + 1'b1;
+            done_next <= done_next ^ carries(done_next);
+            done_last <= done_next == last_token;
           end
         end
       end
@@ -157,7 +181,7 @@ module acl_engine
       tok_sram <= (start_kind == KIND_INIT) ? '0 : cmd_sram;
       tok_addr <= (start_kind == KIND_INIT) ? '0 : cmd_addr;
       tok_quarter <= '0;
-    end else if (take & (issue_count != last_token)) begin
+    end else if (take & ~issue_last) begin
       tok_quarter <= issue_next[1:0];
       if (init_mode) begin
         tok_sram <= issue_next[11:6];

@@ -1,6 +1,7 @@
 // Index table with its SEC-DED correction. The SRAM captures the address at edge
-// 3, the raw word is registered at edge 4 and the corrected word at edge 5, and
-// the key or token of the slot travels beside it unchanged.
+// 3, the raw word is registered at edge 4 with the chunk sums of its syndrome and
+// the corrected word at edge 5, and the key or token of the slot travels beside it
+// unchanged.
 module acl_index
   import acl_pkg::*;
 (
@@ -72,6 +73,7 @@ module acl_index
   logic [TABLE_ADDR_W-1:0] token_addr_3;
   logic [1:0]              token_quarter_3;
   logic [TABLE_ADDR_W-1:0] addr_3;
+  logic [KEY_W-1:0]        key_3;
 
   logic                    lookup_4;
   logic                    token_4;
@@ -138,7 +140,6 @@ module acl_index
     end
   end
 
-  logic [KEY_W-1:0] key_3;
   logic [KEY_W-1:0] key_4;
   logic             key_clock_4;
   logic             key_clock_5;
@@ -167,12 +168,20 @@ module acl_index
 
   // raw word (edge 4)
   // The SRAM drives X after a disabled cycle, so the register loads only after a read.
+  // It and the decoder's chunk sums load behind a clock gate, which keeps a load
+  // multiplexer off the SRAM output.
   logic [ECC_WORD_W-1:0] raw_4;
+  logic                  raw_clock_4;
 
-  always_ff @(posedge clk) begin
-    if (read_3) begin
-      raw_4 <= read_word;
-    end
+  acl_clock_gate u_raw_gate_4 (
+    .clk     (clk),
+    .enable  (read_3),
+    .scan_en (scan_en),
+    .gclk    (raw_clock_4)
+  );
+
+  always_ff @(posedge raw_clock_4) begin
+    raw_4 <= read_word;
   end
 
   // corrected word (edge 5)
@@ -181,17 +190,28 @@ module acl_index
   logic                  uncorrectable;
 
   acl_ecc_decode u_decode (
+    .word_clock    (raw_clock_4),
+    .next_word     (read_word),
     .word          (raw_4),
     .data          (data),
     .corrected     (corrected),
     .uncorrectable (uncorrectable)
   );
 
-  always_ff @(posedge clk) begin
-    if (read_4) begin
-      word_5 <= data;
-      idx_rd_check <= raw_4[ECC_WORD_W-1:ECC_DATA_W];
-    end
+  // The corrected word loads behind a clock gate, so that the decode meets no load
+  // multiplexer.
+  logic word_clock_5;
+
+  acl_clock_gate u_word_gate_5 (
+    .clk     (clk),
+    .enable  (read_4),
+    .scan_en (scan_en),
+    .gclk    (word_clock_5)
+  );
+
+  always_ff @(posedge word_clock_5) begin
+    word_5 <= data;
+    idx_rd_check <= raw_4[ECC_WORD_W-1:ECC_DATA_W];
   end
 
   always_ff @(posedge clk) begin

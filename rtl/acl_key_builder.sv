@@ -2,7 +2,8 @@
 // 8:1 byte selects and each index bit with a 64:1 and an 8:1 bit select, so the
 // key and the index address are both ready at edge 2. Each select level keeps its
 // own copy of the steering bits it uses and loads it when the configuration token
-// passes, so no key mixes two configurations.
+// passes, so no key mixes two configurations. The 64:1 copy is held one-hot, so
+// that the first index level is a plain AND-OR of the header.
 module acl_key_builder
   import acl_pkg::*;
 (
@@ -131,31 +132,52 @@ module acl_key_builder
   logic                                  apply_1;
   logic [KEY_BYTES-1:0][2:0]             offset_low;
   logic [KEY_BYTES-1:0][2:0]             offset_high;
-  logic [TABLE_ADDR_W-1:0][5:0]          position_low;
+  logic [TABLE_ADDR_W-1:0][63:0]         position_low;
   logic [TABLE_ADDR_W-1:0][2:0]          position_high;
 
   assign apply_0 = token_0 & (token_kind_0 == KIND_APPLY);
   assign apply_1 = token_1 & (token_kind_1 == KIND_APPLY);
 
-  always_ff @(posedge clk) begin
+  // The copies load behind clock gates, with the reset in the enable, so that the
+  // apply decode drives two gates and not hundreds of load multiplexers.
+  logic low_clock;
+  logic high_clock;
+
+  acl_clock_gate u_low_gate (
+    .clk     (clk),
+    .enable  (apply_0 | reset),
+    .scan_en (scan_en),
+    .gclk    (low_clock)
+  );
+
+  acl_clock_gate u_high_gate (
+    .clk     (clk),
+    .enable  (apply_1 | reset),
+    .scan_en (scan_en),
+    .gclk    (high_clock)
+  );
+
+  always_ff @(posedge low_clock) begin
     if (reset) begin
       offset_low <= '0;
-      position_low <= '0;
-    end else if (apply_0) begin
+      for (int j = 0; j < TABLE_ADDR_W; j++) begin
+        position_low[j] <= 64'd1;
+      end
+    end else begin
       for (int i = 0; i < KEY_BYTES; i++) begin
         offset_low[i] <= cfg_key_offset[i][2:0];
       end
       for (int j = 0; j < TABLE_ADDR_W; j++) begin
-        position_low[j] <= cfg_index_pos[j][5:0];
+        position_low[j] <= 64'd1 << cfg_index_pos[j][5:0];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge high_clock) begin
     if (reset) begin
       offset_high <= '0;
       position_high <= '0;
-    end else if (apply_1) begin
+    end else begin
       for (int i = 0; i < KEY_BYTES; i++) begin
         offset_high[i] <= cfg_key_offset[i][5:3];
       end
@@ -180,7 +202,7 @@ module acl_key_builder
     end
     for (int j = 0; j < TABLE_ADDR_W; j++) begin
       for (int g = 0; g < GROUPS; g++) begin
-        bit_choice[j][g] = header_0[64 * g + int'(position_low[j])];
+        bit_choice[j][g] = |(header_0[64 * g +: 64] & position_low[j]);
       end
     end
   end

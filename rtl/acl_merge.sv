@@ -1,9 +1,10 @@
 // Slot control through the slices, slice result merge and chain accumulation.
 // The slices carry no tags, so a fixed pipe of slot control runs beside them from
 // edge 7 to 13. The pairwise priority compares of the four slice results are
-// registered at edge 15 with the results themselves. At edge 16 the winner of the
-// slot is picked by those compares and held against the best of the earlier slots
-// of the same lookup, which every slice result is compared with in parallel.
+// registered at edge 15 with the results themselves and their rule indexes. At edge
+// 16 the winner of the slot is picked by those compares and held against the best of
+// the earlier slots of the same lookup, which every slice result is compared with in
+// parallel. The running best carries its rule index, so the action stage only selects.
 module acl_merge
   import acl_pkg::*;
 (
@@ -40,10 +41,8 @@ module acl_merge
   output logic                                 lookup_16,
   output logic                                 last_16,
   output logic                                 error_16,
-  output logic                                 hit_16,
-  output logic [1:0]                           slice_16,
-  output logic [BUCKET_W-1:0]                  bucket_16,
-  output logic [ENTRY_W-1:0]                   entry_16,
+  output logic                                 found_16,
+  output logic [RULE_W-1:0]                    rule_16,
   output logic                                 token_16,
   output logic [2:0]                           token_kind_16,
   output logic [SRAM_SEL_W-1:0]                token_sram_16,
@@ -192,6 +191,7 @@ module acl_merge
   logic [SLICES-1:0][PRIO_W-1:0]   prio_15;
   logic [SLICES-1:0][BUCKET_W-1:0] bucket_15;
   logic [SLICES-1:0][ENTRY_W-1:0]  entry_15;
+  logic [SLICES-1:0][RULE_W-1:0]   rule_15;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
@@ -201,14 +201,46 @@ module acl_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLICES; s++) begin
-      if (lookup[14] & hit_14[s]) begin
-        prio_15[s] <= prio_14[s];
-        bucket_15[s] <= bucket_14[s];
-        entry_15[s] <= entry_14[s];
-      end
+  // Each slice result loads behind its own clock gate, which keeps a load
+  // multiplexer off the rule index adder. The rule index within the slice is added
+  // up here, and the slice's base at edge 16. bucket*ENTRIES comes from two tables
+  // of eight products, one for each half of the bucket, which synthesis maps into
+  // fewer levels than the multiplication.
+  function automatic logic [7:0][RULE_W-1:0] products(input int step);
+    for (int v = 0; v < 8; v++) begin
+      products[v] = RULE_W'(v * step * ENTRIES);
     end
+  endfunction
+
+  localparam logic [7:0][RULE_W-1:0] UPPER_PRODUCT = products(8);
+  localparam logic [7:0][RULE_W-1:0] LOWER_PRODUCT = products(1);
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_result
+    logic                result_clock;
+    logic [PRIO_W-1:0]   prio;
+    logic [BUCKET_W-1:0] bucket;
+    logic [ENTRY_W-1:0]  entry;
+    logic [RULE_W-1:0]   partial;
+
+    acl_clock_gate u_result_gate (
+      .clk     (clk),
+      .enable  (lookup[14] & hit_14[s]),
+      .scan_en (scan_en),
+      .gclk    (result_clock)
+    );
+
+    always_ff @(posedge result_clock) begin
+      prio <= prio_14[s];
+      bucket <= bucket_14[s];
+      entry <= entry_14[s];
+      partial <= UPPER_PRODUCT[bucket_14[s][5:3]] + LOWER_PRODUCT[bucket_14[s][2:0]]
+               + RULE_W'(entry_14[s]);
+    end
+
+    assign prio_15[s] = prio;
+    assign bucket_15[s] = bucket;
+    assign entry_15[s] = entry;
+    assign rule_15[s] = partial + rule_index(2'(s), '0, '0);
   end
 
   // slot winner and chain accumulation (edge 16)
@@ -220,11 +252,17 @@ module acl_merge
   logic [SLICES-1:0]   better;
   logic                fresh;
   logic                replace;
+  logic                hit_16;
+  logic                hit_next;
   logic [PRIO_W-1:0]   prio_16;
+  logic [1:0]          slice_16;
+  logic [BUCKET_W-1:0] bucket_16;
+  logic [ENTRY_W-1:0]  entry_16;
   logic [PRIO_W-1:0]   slot_prio;
   logic [1:0]          slot_slice;
   logic [BUCKET_W-1:0] slot_bucket;
   logic [ENTRY_W-1:0]  slot_entry;
+  logic [RULE_W-1:0]   slot_rule;
 
   assign fresh = first[15] | ~hit_16;
 
@@ -267,19 +305,29 @@ module acl_merge
     slot_slice = '0;
     slot_bucket = '0;
     slot_entry = '0;
+    slot_rule = '0;
     for (int s = 0; s < SLICES; s++) begin
       slot_prio = slot_prio | ({PRIO_W{winner[s]}} & prio_15[s]);
       slot_slice = slot_slice | ({2{winner[s]}} & 2'(s));
       slot_bucket = slot_bucket | ({BUCKET_W{winner[s]}} & bucket_15[s]);
       slot_entry = slot_entry | ({ENTRY_W{winner[s]}} & entry_15[s]);
+      slot_rule = slot_rule | ({RULE_W{winner[s]}} & rule_15[s]);
     end
   end
+
+  // found_16 is the hit of a lookup's last slot, registered on its own so that the
+  // action stage gets its table and address selects from one flop.
+  assign hit_next = (|winner) | (~first[15] & hit_16);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       hit_16 <= 1'b0;
-    end else if (lookup[15]) begin
-      hit_16 <= (|winner) | (~first[15] & hit_16);
+      found_16 <= 1'b0;
+    end else begin
+      if (lookup[15]) begin
+        hit_16 <= hit_next;
+      end
+      found_16 <= lookup[15] & last[15] & hit_next;
     end
   end
 
@@ -299,6 +347,7 @@ module acl_merge
     slice_16 <= slot_slice;
     bucket_16 <= slot_bucket;
     entry_16 <= slot_entry;
+    rule_16 <= slot_rule;
   end
 
   always_ff @(posedge clk) begin

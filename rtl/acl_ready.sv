@@ -40,28 +40,53 @@ module acl_ready
   assign tok_take = tok_req & token_allow & ~key_take;
 
   // chain holds, which add up over keys
+  // The index word and its flags come late, so the four sums are formed from the
+  // hold count alone and the longest chain picks one of them, one-hot.
   logic [SLICES-1:0][CHAIN_W-1:0] chains;
-  logic [CHAIN_W-1:0]             longest;
+  logic                           some_three;
+  logic                           some_two;
+  logic                           some_one;
+  logic                           usable;
   logic                           chained;
+  logic [3:0]                     add;
   logic [4:0]                     hold;
+  logic [4:0]                     hold_left;
+  logic [3:0][4:0]                hold_case;
+  logic [4:0]                     hold_next;
 
   always_comb begin
-    longest = '0;
+    some_three = 1'b0;
+    some_two = 1'b0;
+    some_one = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
       chains[s] = word_5[8 * s + BUCKET_W +: CHAIN_W];
-      if (chains[s] > longest) begin
-        longest = chains[s];
-      end
+      some_three = some_three | (&chains[s]);
+      some_two = some_two | chains[s][1];
+      some_one = some_one | (|chains[s]);
     end
   end
 
-  assign chained = lookup_5 & ~error_5 & (longest != '0);
+  assign usable = lookup_5 & ~error_5;
+  assign chained = usable & some_one;
+  assign add[3] = usable & some_three;
+  assign add[2] = usable & some_two & ~some_three;
+  assign add[1] = usable & some_one & ~some_two;
+  assign add[0] = ~chained;
+
+  always_comb begin
+    hold_left = hold - 5'(hold != '0);
+    hold_next = '0;
+    for (int v = 0; v < 4; v++) begin
+      hold_case[v] = hold_left + 5'(v);
+      hold_next = hold_next | ({5{add[v]}} & hold_case[v]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       hold <= '0;
     end else begin
-      hold <= hold - 5'(hold != '0) + (chained ? 5'(longest) : 5'd0);
+      hold <= hold_next;
     end
   end
 
@@ -72,15 +97,29 @@ module acl_ready
   assign holding = chained | (hold > 5'd1);
 
   // Slots between edge 0 and the dispatch register, queued ones included
-  logic [4:0] pending_kept;
-  logic       room_after_take;
-  logic       room_after_idle;
-  logic       token_early;
-  logic       wait_full;
+  // dispatch_take comes late from the edge 5 slot, so the count and the room are
+  // worked out for both of its values and it only selects.
+  logic [4:0]      pending_up;
+  logic [1:0][4:0] pending_less;
+  logic [1:0]      room_take_case;
+  logic [1:0]      room_idle_case;
+  logic            room_after_take;
+  logic            room_after_idle;
+  logic            token_early;
+  logic            wait_full;
 
-  assign pending_kept = pending - 5'(dispatch_take);
-  assign room_after_take = pending_kept < 5'(QUEUE_DEPTH - 1);
-  assign room_after_idle = pending_kept < 5'(QUEUE_DEPTH);
+  always_comb begin
+    pending_up = pending + 5'd1;
+    pending_less[0] = pending;
+    pending_less[1] = pending - 5'd1;
+    for (int taken = 0; taken < 2; taken++) begin
+      room_take_case[taken] = pending_less[taken] < 5'(QUEUE_DEPTH - 1);
+      room_idle_case[taken] = pending_less[taken] < 5'(QUEUE_DEPTH);
+    end
+  end
+
+  assign room_after_take = dispatch_take ? room_take_case[1] : room_take_case[0];
+  assign room_after_idle = dispatch_take ? room_idle_case[1] : room_idle_case[0];
   assign token_early = tok_req & token_allow;
   assign wait_full = wait_count == 5'(BUBBLE_WAIT - 1);
 
@@ -101,7 +140,7 @@ module acl_ready
       token = token_early & ~((key == 1) & hdr_ready);
       credit = slot ? room_after_take : room_after_idle;
       force_bubble = tok_req & ~token & wait_full;
-      pending_case[key] = pending_kept + 5'(slot);
+      pending_case[key] = (slot == dispatch_take) ? pending : slot ? pending_up : pending_less[1];
       wait_case[key] = (~tok_req | token) ? 5'd0 : wait_full ? wait_count : wait_count + 1'b1;
       ready_case[key] = lookup_enable & credit & ~holding & ~force_bubble;
       allow_case[key] = credit & ~holding;

@@ -1,7 +1,8 @@
 // Register block and the clk half of the register bridge.
-// A request is taken when its toggle changes, decoded into a register and then
-// carried out in the next cycle. Reads and plain writes are answered at once.
-// A valid command and a write of a steering register start the engine, which
+// A request is taken when its toggle changes. Its address is decoded, its data is
+// copied and a command word is checked into clk registers, and the request is
+// carried out from those in the next cycle. Reads and plain writes are answered at
+// once. A valid command and a write of a steering register start the engine, which
 // gives the answer when its tokens are done.
 module acl_regs
   import acl_pkg::*;
@@ -79,6 +80,14 @@ module acl_regs
   logic [ACTION_TABLES:0] select_corr;
   logic [ACTION_TABLES:0] select_uncorr;
   logic [ACTION_TABLES:0] select_last;
+  logic        select_keys;
+  logic        select_indexes;
+  logic        select_datas;
+  logic        select_ecc;
+  logic        select_mapped;
+  logic [31:0] access_data;
+  logic        access_command_ok;
+  logic [2:0]  access_command_kind;
 
   // registers
   logic        enable;
@@ -129,7 +138,43 @@ module acl_regs
     end
   end
 
-  // address decode
+  // address decode, with the groups that the execution needs ORed ahead
+  logic        decode_id;
+  logic        decode_ctrl;
+  logic        decode_status;
+  logic        decode_cmd;
+  logic        decode_default;
+  logic [15:0] decode_key;
+  logic [10:0] decode_index;
+  logic [7:0]  decode_data;
+  logic [ACTION_TABLES:0] decode_corr;
+  logic [ACTION_TABLES:0] decode_uncorr;
+  logic [ACTION_TABLES:0] decode_last;
+  logic        decode_ecc;
+
+  always_comb begin
+    decode_id = request_addr == 14'h0000;
+    decode_ctrl = request_addr == 14'h0001;
+    decode_status = request_addr == 14'h0002;
+    decode_cmd = request_addr == 14'h0003;
+    decode_default = request_addr == 14'h0004;
+    for (int i = 0; i < 16; i++) begin
+      decode_key[i] = request_addr == 14'h0010 + 14'(i);
+    end
+    for (int j = 0; j < 11; j++) begin
+      decode_index[j] = request_addr == 14'h0020 + 14'(j);
+    end
+    for (int w = 0; w < 8; w++) begin
+      decode_data[w] = request_addr == 14'h0040 + 14'(w);
+    end
+    for (int t = 0; t <= ACTION_TABLES; t++) begin
+      decode_corr[t] = request_addr == 14'h0080 + 14'(4 * t);
+      decode_uncorr[t] = request_addr == 14'h0081 + 14'(4 * t);
+      decode_last[t] = request_addr == 14'h0082 + 14'(4 * t);
+    end
+    decode_ecc = |{decode_corr, decode_uncorr, decode_last};
+  end
+
   always_ff @(posedge clk) begin
     if (clk_rst) begin
       access_valid <= 1'b0;
@@ -145,30 +190,45 @@ module acl_regs
       select_corr <= '0;
       select_uncorr <= '0;
       select_last <= '0;
+      select_keys <= 1'b0;
+      select_indexes <= 1'b0;
+      select_datas <= 1'b0;
+      select_ecc <= 1'b0;
+      select_mapped <= 1'b0;
+      access_command_ok <= 1'b0;
+      access_command_kind <= '0;
     end else begin
       access_valid <= take;
       if (take) begin
         access_write <= request_write;
-        select_id <= request_addr == 14'h0000;
-        select_ctrl <= request_addr == 14'h0001;
-        select_status <= request_addr == 14'h0002;
-        select_cmd <= request_addr == 14'h0003;
-        select_default <= request_addr == 14'h0004;
-        for (int i = 0; i < 16; i++) begin
-          select_key[i] <= request_addr == 14'h0010 + 14'(i);
-        end
-        for (int j = 0; j < 11; j++) begin
-          select_index[j] <= request_addr == 14'h0020 + 14'(j);
-        end
-        for (int w = 0; w < 8; w++) begin
-          select_data[w] <= request_addr == 14'h0040 + 14'(w);
-        end
-        for (int t = 0; t <= ACTION_TABLES; t++) begin
-          select_corr[t] <= request_addr == 14'h0080 + 14'(4 * t);
-          select_uncorr[t] <= request_addr == 14'h0081 + 14'(4 * t);
-          select_last[t] <= request_addr == 14'h0082 + 14'(4 * t);
-        end
+        select_id <= decode_id;
+        select_ctrl <= decode_ctrl;
+        select_status <= decode_status;
+        select_cmd <= decode_cmd;
+        select_default <= decode_default;
+        select_key <= decode_key;
+        select_index <= decode_index;
+        select_data <= decode_data;
+        select_corr <= decode_corr;
+        select_uncorr <= decode_uncorr;
+        select_last <= decode_last;
+        select_keys <= |decode_key;
+        select_indexes <= |decode_index;
+        select_datas <= |decode_data;
+        select_ecc <= decode_ecc;
+        select_mapped <= decode_id | decode_ctrl | decode_status | decode_cmd | decode_default
+                       | (|decode_key) | (|decode_index) | (|decode_data) | decode_ecc;
+        access_command_ok <= command_ok;
+        access_command_kind <= command_kind;
       end
+    end
+  end
+
+  // The write data is copied at the take without a reset, since every use waits
+  // for access_valid.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      access_data <= request_wdata;
     end
   end
 
@@ -205,21 +265,17 @@ module acl_regs
 
   // execution of the decoded request
   always_comb begin
-    logic select_ecc;
-
-    select_ecc = |{select_corr, select_uncorr, select_last};
     execute_write = access_valid & access_write;
     write_ctrl = execute_write & select_ctrl;
     write_status = execute_write & select_status;
     write_ecc = execute_write & select_ecc;
-    write_cmd = execute_write & select_cmd & command_ok & !locked;
+    write_cmd = execute_write & select_cmd & access_command_ok & !locked;
     write_default = execute_write & select_default & !locked;
-    write_key = execute_write & (|select_key) & !locked;
-    write_index = execute_write & (|select_index) & !locked;
-    write_data = execute_write & (|select_data) & !locked;
+    write_key = execute_write & select_keys & !locked;
+    write_index = execute_write & select_indexes & !locked;
+    write_data = execute_write & select_datas & !locked;
 
-    mapped = select_id | select_ctrl | select_status | select_cmd | select_default
-           | (|select_key) | (|select_index) | (|select_data) | select_ecc;
+    mapped = select_mapped;
     accepted = write_ctrl | write_status | write_ecc | write_cmd | write_default
              | write_key | write_index | write_data;
     deferred = write_cmd | write_default | write_key | write_index;
@@ -294,27 +350,27 @@ module acl_regs
       index_bit <= '0;
     end else begin
       if (write_ctrl) begin
-        enable <= request_wdata[0];
+        enable <= access_data[0];
       end
       if (write_cmd) begin
-        cmd_op <= request_wdata[1:0];
-        cmd_raw <= request_wdata[2];
-        cmd_table <= request_wdata[5:4];
-        cmd_slice <= request_wdata[7:6];
-        cmd_sram <= request_wdata[13:8];
-        cmd_addr <= request_wdata[26:16];
+        cmd_op <= access_data[1:0];
+        cmd_raw <= access_data[2];
+        cmd_table <= access_data[5:4];
+        cmd_slice <= access_data[7:6];
+        cmd_sram <= access_data[13:8];
+        cmd_addr <= access_data[26:16];
       end
       if (write_default) begin
-        default_action <= request_wdata;
+        default_action <= access_data;
       end
       for (int i = 0; i < 16; i++) begin
         if (write_key & select_key[i]) begin
-          key_offset[i] <= request_wdata[5:0];
+          key_offset[i] <= access_data[5:0];
         end
       end
       for (int j = 0; j < 11; j++) begin
         if (write_index & select_index[j]) begin
-          index_bit[j] <= request_wdata[6:0];
+          index_bit[j] <= access_data[6:0];
         end
       end
     end
@@ -329,7 +385,7 @@ module acl_regs
     end else begin
       for (int w = 0; w < 8; w++) begin
         if (write_data & select_data[w]) begin
-          data[w] <= request_wdata;
+          data[w] <= access_data;
         end else if (data_load[w]) begin
           data[w] <= data_value[32 * (w % 2) +: 32];
         end
@@ -349,7 +405,7 @@ module acl_regs
     end else begin
       start <= deferred;
       if (deferred) begin
-        start_kind <= write_cmd ? command_kind : KIND_APPLY;
+        start_kind <= write_cmd ? access_command_kind : KIND_APPLY;
       end
     end
   end

@@ -4,6 +4,7 @@ module acl_result
 (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          scan_en,
 
   // slot at edge 19 and its corrected action word
   input  logic                          result_19,
@@ -57,9 +58,23 @@ module acl_result
   end
 
   // result port; every field is 0 without res_valid
-  logic hit_good;
+  // The uncorrectable flag of the action word comes last, so both choices of the
+  // action are formed from the early flags, the reset included, and the flag only
+  // picks one of them.
+  logic                pick_action;
+  logic                pick_default;
+  logic [ACTION_W-1:0] action_good;
+  logic [ACTION_W-1:0] action_bad;
 
-  assign hit_good = hit_19 & ~uncorrectable_19;
+  assign pick_action = ~reset & result_19 & hit_19;
+  assign pick_default = ~reset & result_19 & ~hit_19;
+  assign action_good = ({ACTION_W{pick_action}} & action_19)
+                     | ({ACTION_W{pick_default}} & default_action);
+  assign action_bad = {ACTION_W{pick_action | pick_default}} & default_action;
+
+  always_ff @(posedge clk) begin
+    res_action <= uncorrectable_19 ? action_bad : action_good;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -67,13 +82,11 @@ module acl_result
       res_hit <= 1'b0;
       res_error <= 1'b0;
       res_rule <= '0;
-      res_action <= '0;
     end else begin
       res_valid <= result_19;
       res_hit <= hit_19;
       res_error <= result_19 & (error_19 | (hit_19 & uncorrectable_19));
       res_rule <= hit_19 ? rule_19 : '0;
-      res_action <= ~result_19 ? '0 : hit_good ? action_19 : default_action;
     end
   end
 
@@ -92,13 +105,22 @@ module acl_result
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_19) begin
-      act_rd_data <= action_19;
-      act_rd_check <= check_19;
-      act_ecc_table <= table_19;
-      act_ecc_addr <= addr_19;
-    end
+  // The read results load behind a clock gate, so that the decode meets no load
+  // multiplexer.
+  logic read_clock;
+
+  acl_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_19),
+    .scan_en (scan_en),
+    .gclk    (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    act_rd_data <= action_19;
+    act_rd_check <= check_19;
+    act_ecc_table <= table_19;
+    act_ecc_addr <= addr_19;
   end
 
   assign act_rd_corr = act_ecc_corr;

@@ -484,10 +484,8 @@ module harrier_acl
   logic                               lookup_16;
   logic                               last_16;
   logic                               error_16;
-  logic                               hit_16;
-  logic [1:0]                         slice_16;
-  logic [BUCKET_W-1:0]                bucket_16;
-  logic [ENTRY_W-1:0]                 entry_16;
+  logic                               found_16;
+  logic [RULE_W-1:0]                  rule_16;
   logic                               token_16;
   logic [2:0]                         token_kind_16;
   logic [SRAM_SEL_W-1:0]              token_sram_16;
@@ -519,10 +517,8 @@ module harrier_acl
     .lookup_16       (lookup_16),
     .last_16         (last_16),
     .error_16        (error_16),
-    .hit_16          (hit_16),
-    .slice_16        (slice_16),
-    .bucket_16       (bucket_16),
-    .entry_16        (entry_16),
+    .found_16        (found_16),
+    .rule_16         (rule_16),
     .token_16        (token_16),
     .token_kind_16   (token_kind_16),
     .token_sram_16   (token_sram_16),
@@ -547,13 +543,12 @@ module harrier_acl
   acl_action u_action (
     .clk              (clk),
     .reset            (clk_rst),
+    .scan_en          (scan_en),
     .lookup_16        (lookup_16),
     .last_16          (last_16),
     .error_16         (error_16),
-    .hit_16           (hit_16),
-    .slice_16         (slice_16),
-    .bucket_16        (bucket_16),
-    .entry_16         (entry_16),
+    .found_16         (found_16),
+    .rule_16          (rule_16),
     .token_16         (token_16),
     .token_kind_16    (token_kind_16),
     .token_sram_16    (token_sram_16),
@@ -578,6 +573,7 @@ module harrier_acl
   acl_result u_result (
     .clk                (clk),
     .reset              (clk_rst),
+    .scan_en            (scan_en),
     .result_19          (result_19),
     .hit_19             (hit_19),
     .error_19           (error_19),
