@@ -14,29 +14,29 @@ Where a figure depends on ``ENTRIES`` the formula is given as well.
 Top-level ports
 ---------------
 
-=====================  =====  ======  =====================================================
-Port                   Dir    Clock   Description
-=====================  =====  ======  =====================================================
-``clk``                in             Lookup clock, 1.4 GHz (714 ps)
-``aclk``               in             Register clock, ``clk`` divided by two, edge-aligned
-``rst_n``              in     async   Reset of the ``clk`` domain, active low
-``aresetn``            in     async   Reset of the ``aclk`` domain, active low
-``hdr_valid``          in     clk     A header is offered
-``hdr_key[511:0]``     in     clk     Header key field; byte k is ``hdr_key[8k+7:8k]``
-``hdr_ready``          out    clk     The block accepts a header at this edge
-``res_valid``          out    clk     One result, one cycle, in acceptance order
-``res_hit``            out    clk     A rule matched
-``res_error``          out    clk     An uncorrectable index or action word was read
-``res_rule[13:0]``     out    clk     Winning rule index (0 on a miss)
-``res_action[31:0]``   out    clk     Action of the winning rule, else the default action
-``pkt_wr_in[1087:0]``  in     clk     Packet buffer write bus, south side
-``pkt_wr_out[1087:0]`` out    clk     The same bus two ``clk`` cycles later, north side
-``s_axi_*``            both   aclk    AXI4-Lite slave, 16-bit address, 32-bit data
-``scan_en``            in             Scan shift enable (0 in functional mode)
-``scan_in[71:0]``      in     clk     Scan chain inputs: [7:0] the top's, [8+16k+15:8+16k]
-                                      slice k's; chain 7 is on ``aclk``
-``scan_out[71:0]``     out    clk     Scan chain outputs, same order
-=====================  =====  ======  =====================================================
+======================  =====  ======  =====================================================
+Port                    Dir    Clock   Description
+======================  =====  ======  =====================================================
+``clk``                 in             Lookup clock, 1.4 GHz (714 ps)
+``aclk``                in             Register clock, ``clk`` divided by two, edge-aligned
+``rst_n``               in     async   Reset of the ``clk`` domain, active low
+``aresetn``             in     async   Reset of the ``aclk`` domain, active low
+``hdr_valid``           in     clk     A header is offered
+``hdr_key[511:0]``      in     clk     Header key field; byte k is ``hdr_key[8k+7:8k]``
+``hdr_ready``           out    clk     The block accepts a header at this edge
+``res_valid``           out    clk     One result, one cycle, in acceptance order
+``res_hit``             out    clk     A rule matched
+``res_error``           out    clk     An uncorrectable index or action word was read
+``res_rule[13:0]``      out    clk     Winning rule index (0 on a miss)
+``res_action[31:0]``    out    clk     Action of the winning rule, else the default action
+``pkt_wr_in[1087:0]``   in     clk     Packet buffer write bus, south side
+``pkt_wr_out[1087:0]``  out    clk     The same bus two ``clk`` cycles later, north side
+``s_axi_*``             both   aclk    AXI4-Lite slave, 16-bit address, 32-bit data
+``scan_en``             in             Scan shift enable (0 in functional mode)
+``scan_in[71:0]``       in     clk     Scan chain inputs: [7:0] the top's, [8+16k+15:8+16k]
+                                       slice k's; chain 7 is on ``aclk``
+``scan_out[71:0]``      out    clk     Scan chain outputs, same order
+======================  =====  ======  =====================================================
 
 The AXI4-Lite signals are ``s_axi_awvalid``, ``s_axi_awready``,
 ``s_axi_awaddr[15:0]``, ``s_axi_wvalid``, ``s_axi_wready``,
