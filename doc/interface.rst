@@ -97,24 +97,24 @@ Each slice has ``ENTRIES`` entry SRAMs and ``ceil(ENTRIES/16)`` metadata SRAMs
 of 64 words of 256 bits (40 and 3 at plan). Entry e of bucket b is word b of
 entry SRAM e:
 
-============  =======================================================
-Entry bits    Meaning
-============  =======================================================
-``[127:0]``   value
-``[255:128]`` mask; a 1 means the key bit must equal the value bit
-============  =======================================================
+=============  =======================================================
+Entry bits     Meaning
+=============  =======================================================
+``[127:0]``    value
+``[255:128]``  mask; a 1 means the key bit must equal the value bit
+=============  =======================================================
 
 An entry matches a key when ``((key ^ value) & mask) == 0``. A mask of zero
 matches every key. Metadata SRAM m holds entries 16m to 16m+15 of each bucket.
 Entry 16m+j uses bits ``[16j+15:16j]`` of word b:
 
-================  ===========================================
-Field bits        Meaning
-================  ===========================================
-``[16j+11:16j]``  priority (0 to 4,095)
-``[16j+12]``      valid
-``[16j+15:16j+13]`` unused, ignored
-================  ===========================================
+====================  ===========================================
+Field bits            Meaning
+====================  ===========================================
+``[16j+11:16j]``      priority (0 to 4,095)
+``[16j+12]``          valid
+``[16j+15:16j+13]``   unused, ignored
+====================  ===========================================
 
 A rule hits when its entry matches and its valid bit is 1. Fields beyond
 ``ENTRIES`` are ignored.
@@ -193,16 +193,16 @@ request waits (its ready stays low) until the command has been answered.
 
 ``CMD`` fields:
 
-==========  ======  =======================================================
-Bits        Name    Meaning
-==========  ======  =======================================================
-``[1:0]``   OP      0 read, 1 write, 2 init, 3 reserved
-``[2]``     RAW     write: store ``DATA[1][6:0]`` as the check bits
-``[5:4]``   TABLE   0 index, 1 action, 2 slice, 3 reserved
-``[7:6]``   SLICE   slice number (slice table)
-``[13:8]``  SRAM    slice table: SRAM number; action table: table number
-``[26:16]`` ADDR    word address: 0 to 2,047 (index, action), 0 to 63 (slice)
-==========  ======  =======================================================
+===========  ======  =========================================================
+Bits         Name    Meaning
+===========  ======  =========================================================
+``[1:0]``    OP      0 read, 1 write, 2 init, 3 reserved
+``[2]``      RAW     write: store ``DATA[1][6:0]`` as the check bits
+``[5:4]``    TABLE   0 index, 1 action, 2 slice, 3 reserved
+``[7:6]``    SLICE   slice number (slice table)
+``[13:8]``   SRAM    slice table: SRAM number; action table: table number
+``[26:16]``  ADDR    word address: 0 to 2,047 (index, action), 0 to 63 (slice)
+===========  ======  =========================================================
 
 Slice SRAM numbers are 0 to ``ENTRIES``-1 for the entry SRAMs and 48 to
 48+``ceil(ENTRIES/16)``-1 for the metadata SRAMs (48, 49 and 50 at plan).
@@ -352,22 +352,22 @@ or more cycles later.
 
 Minimum lengths, with both clocks running:
 
-==========  ====================================  ===============================
-Reset       Minimum length                        Derived from
-==========  ====================================  ===============================
-``rst_n``   8 ``clk`` cycles (4 ``aclk`` cycles)  the ``aclk`` copy of ``rst_n``
-                                                  must see it at one ``aclk``
-                                                  edge (2 ``aclk`` cycles), and
-                                                  the ``clk`` side needs 2
-                                                  synchronizer and 2 pipeline
-                                                  stages; 8 leaves a margin
-``aresetn`` 4 ``aclk`` cycles (8 ``clk`` cycles)  the ``aclk`` half of the request
-                                                  toggle clears 4 ``aclk`` edges
-                                                  after the pin falls, and the
-                                                  ``clk`` half, 2 synchronizer
-                                                  stages later, must still be
-                                                  held in reset when it does
-==========  ====================================  ===============================
+===========  ====================================  ================================
+Reset        Minimum length                        Derived from
+===========  ====================================  ================================
+``rst_n``    8 ``clk`` cycles (4 ``aclk`` cycles)  the ``aclk`` copy of ``rst_n``
+                                                   must see it at one ``aclk``
+                                                   edge (2 ``aclk`` cycles), and
+                                                   the ``clk`` side needs 2
+                                                   synchronizer and 2 pipeline
+                                                   stages; 8 leaves a margin
+``aresetn``  4 ``aclk`` cycles (8 ``clk`` cycles)  the ``aclk`` half of the request
+                                                   toggle clears 4 ``aclk`` edges
+                                                   after the pin falls, and the
+                                                   ``clk`` half, 2 synchronizer
+                                                   stages later, must still be
+                                                   held in reset when it does
+===========  ====================================  ================================
 
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
