@@ -31,14 +31,15 @@ proc product_padding {} {
 }
 
 # Non-leaf clock nets get double spacing on the given layers (M5 M6 in a slice,
-# M5 to M7 at the top). A net is a leaf when it drives registers or macros only.
+# M5 to M7 at the top). A net is a leaf when it drives registers or macros only, so
+# nets into buffers, inverters, delay cells and clock gates all get the rule.
 proc product_clock_rule {layers} {
   set block [ord::get_db_block]
   set rule [$block findNonDefaultRule clock_double_space]
   if {$rule eq "NULL"} {
     set spacing {}
     foreach layer $layers {
-      lappend spacing "$layer 2x"
+      lappend spacing "$layer *2"
     }
     create_ndr -name clock_double_space -spacing [join $spacing " "]
     set rule [$block findNonDefaultRule clock_double_space]
@@ -54,8 +55,7 @@ proc product_clock_rule {layers} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]] || [string match INV* [$master getName]] \
-          || [string match ICG* [$master getName]]} {
+      if {[$master getType] ne "BLOCK" && ![regexp {^(DFF|SDF|ASYNC_DFF)} [$master getName]]} {
         set leaf 0
       }
     }
