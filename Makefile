@@ -6,6 +6,7 @@ include verify.mk
 include tools/equiv.mk
 include tools/fourstate.mk
 include tools/scanshift.mk
+include targets.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_SDC_DIR := /opt/signoff

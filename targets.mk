@@ -1,0 +1,171 @@
+# The specification's targets that sign-off does not measure, on the routed databases.
+# Included by the Makefile after the tool, kit and level variables. None of these
+# targets builds a level: each reads the level's outputs and fails when one is missing.
+
+TARGETS_BUILD := build/targets
+TARGETS_SCRIPTS := scripts/targets
+
+# routed databases, netlists and parasitics of both levels
+TARGETS_SLICE_DEF ?= build/acl_slice/final.def
+TARGETS_SLICE_NETLIST ?= build/acl_slice/final.v
+TARGETS_SLICE_SPEF ?= build/acl_slice/final.spef
+TARGETS_TOP_DEF ?= build/harrier_acl/final.def
+TARGETS_TOP_NETLIST ?= build/harrier_acl/final.v
+TARGETS_TOP_SPEF ?= build/harrier_acl/final.spef
+TARGETS_SLICE_LEF ?= build/harrier_acl/slice/acl_slice.lef
+TARGETS_SLICE_LIB_SS ?= build/acl_slice/abstract/acl_slice_SS.lib
+
+TARGETS_SLICE_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_64X256_LEF)
+TARGETS_TOP_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_2048X39_LEF) $(TARGETS_SLICE_LEF)
+TARGETS_FLAT_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_64X256_LEF) $(KIT_SRAM_2048X39_LEF)
+TARGETS_LIBS = $(call kit_libs,$(1),$(KIT_VTS)) $(KIT_SRAM_64X256_LIB) $(KIT_SRAM_2048X39_LIB)
+
+# the specification's limits
+TARGETS_UTILIZATION_MAX_PCT := 56
+TARGETS_ASPECT_MAX := 1.2
+TARGETS_PLAIN_CHANNEL_MAX_UM := 12
+TARGETS_SLVT_MAX_PCT := 32
+TARGETS_SKEW_MAX_PS := 120
+TARGETS_INSERTION_MAX_PS := 650
+TARGETS_IR_MAX_PCT := 3
+
+# SS supply, and the SRAM powers that the drop is taken at
+TARGETS_VOLTS := 0.63
+TARGETS_SRAM_64X256_W := 1.5e-3
+TARGETS_SRAM_2048X39_W := 1.0e-3
+
+# A non-leaf clock wire may leave the clock layers for this long to reach a pin
+TARGETS_STUB_MAX_UM := 2
+
+TARGETS_PHONY := targets targets-utilization targets-slvt targets-flat targets-ir targets-rules \
+  test-targets test-targets-utilization test-targets-slvt test-targets-flat test-targets-ir \
+  test-targets-rules
+.PHONY: $(TARGETS_PHONY)
+$(TARGETS_PHONY): override THREADS = 4
+
+# A script's verdict lines from its log, or the end of the log if it has none
+targets_show = grep -E '^(PASS|FAIL|INFO|figure|  )' $(1) || tail -20 $(1)
+
+targets: targets-utilization targets-slvt targets-flat targets-ir targets-rules
+
+# ---------------------------------------------------------------- utilization
+
+targets-utilization:
+	mkdir -p $(TARGETS_BUILD)
+	status=0; \
+	LEVEL=acl_slice DEF_FILE=$(TARGETS_SLICE_DEF) LEF_FILES="$(TARGETS_SLICE_LEFS)" \
+	UTILIZATION_MAX_PCT=$(TARGETS_UTILIZATION_MAX_PCT) ASPECT_MAX=$(TARGETS_ASPECT_MAX) \
+	PLAIN_CHANNEL_MAX_UM=$(TARGETS_PLAIN_CHANNEL_MAX_UM) \
+	$(PNR_RUN) $(TARGETS_SCRIPTS)/utilization.tcl > $(TARGETS_BUILD)/utilization_acl_slice.log 2>&1 || status=1; \
+	$(call targets_show,$(TARGETS_BUILD)/utilization_acl_slice.log); \
+	LEVEL=harrier_acl DEF_FILE=$(TARGETS_TOP_DEF) LEF_FILES="$(TARGETS_TOP_LEFS)" PARTITIONS=acl_slice \
+	$(PNR_RUN) $(TARGETS_SCRIPTS)/utilization.tcl > $(TARGETS_BUILD)/utilization_harrier_acl.log 2>&1 || status=1; \
+	$(call targets_show,$(TARGETS_BUILD)/utilization_harrier_acl.log); \
+	exit $$status
+
+# ---------------------------------------------------------------- SLVT share
+
+targets-slvt:
+	mkdir -p $(TARGETS_BUILD)
+	$(PYTHON) $(TARGETS_SCRIPTS)/slvt_share.py --max-pct $(TARGETS_SLVT_MAX_PCT) \
+	  --top harrier_acl=$(TARGETS_TOP_DEF) --block acl_slice=$(TARGETS_SLICE_DEF) \
+	  > $(TARGETS_BUILD)/slvt.log; status=$$?; cat $(TARGETS_BUILD)/slvt.log; exit $$status
+
+# ---------------------------------------------------------------- flat timing, skew, insertion
+
+targets-flat:
+	mkdir -p $(TARGETS_BUILD)/flat
+	LEF_FILES="$(TARGETS_FLAT_LEFS)" LIB_FILES_SS="$(call TARGETS_LIBS,SS)" LIB_FILES_FF="$(call TARGETS_LIBS,FF)" \
+	TOP=harrier_acl TOP_NETLIST=$(TARGETS_TOP_NETLIST) TOP_SPEF=$(TARGETS_TOP_SPEF) \
+	BLOCK_NETLIST=$(TARGETS_SLICE_NETLIST) BLOCK_SPEF=$(TARGETS_SLICE_SPEF) BLOCK_MASTER=acl_slice BLOCK_CLOCK_PIN=clk \
+	SDC_FILE=constraints/harrier_acl.func.sdc CLOCK=clk MACRO_CELLS="fakeram7_*" \
+	SKEW_MAX_PS=$(TARGETS_SKEW_MAX_PS) INSERTION_MAX_PS=$(TARGETS_INSERTION_MAX_PS) \
+	REPORT_DIR=$(TARGETS_BUILD)/flat \
+	$(PNR_RUN) $(TARGETS_SCRIPTS)/flat_timing.tcl > $(TARGETS_BUILD)/flat.log 2>&1; \
+	status=$$?; $(call targets_show,$(TARGETS_BUILD)/flat.log); exit $$status
+
+# ---------------------------------------------------------------- static drop over both levels
+
+# The slice is fed where the top's vias land on its M6 pins, and the top at the bumps of
+# its sign-off configuration. The top's run takes the slice's power from the slice's run.
+# The slice's constraints hold scan enable low only in a functional sign-off mode, which
+# SIGNOFF_MODE selects, so that the cells' activity is the functional one.
+TARGETS_IR := $(TARGETS_BUILD)/ir
+TARGETS_RC := $(KIT_DIR)/setRC.tcl
+TARGETS_SLICE_COPIES := u_slice0 u_slice1 u_slice2 u_slice3
+
+TARGETS_IR_SLICE = LEVEL=acl_slice SIGNOFF_MODE=func LEF_FILES="$(TARGETS_SLICE_LEFS)" \
+  LIB_FILES="$(call kit_libs,SS,$(KIT_VTS)) $(KIT_SRAM_64X256_LIB)" \
+  DEF_FILE=$(TARGETS_SLICE_DEF) SPEF_FILE=$(TARGETS_SLICE_SPEF) SDC_FILE=constraints/acl_slice.func.sdc \
+  RC_FILES="$(TARGETS_RC)" VOLTS=$(TARGETS_VOLTS) NETS="VDD VSS" \
+  MACRO_POWER="fakeram7_64x256 $(TARGETS_SRAM_64X256_W)" PARTITION_POWER=""
+
+targets-ir:
+	mkdir -p $(TARGETS_IR)
+	rm -f $(TARGETS_IR)/*.src $(TARGETS_IR)/*.txt
+	$(PYTHON) $(TARGETS_SCRIPTS)/ir_sources.py --out $(TARGETS_IR) --top-def $(TARGETS_TOP_DEF) \
+	  --top-config signoff/harrier_acl.toml --partition acl_slice=$(TARGETS_SLICE_DEF) \
+	  --via via6_7 --nets VDD=$(TARGETS_VOLTS) VSS=0
+	$(TARGETS_IR_SLICE) SOURCE_DIR=$(TARGETS_IR) FEEDS="$(TARGETS_SLICE_COPIES)" \
+	RESULT_FILE=$(TARGETS_IR)/acl_slice.txt \
+	$(PNR_RUN) $(TARGETS_SCRIPTS)/ir_drop.tcl > $(TARGETS_IR)/acl_slice.log 2>&1; \
+	status=$$?; $(call targets_show,$(TARGETS_IR)/acl_slice.log); exit $$status
+	LEVEL=harrier_acl LEF_FILES="$(TARGETS_TOP_LEFS)" \
+	LIB_FILES="$(call kit_libs,SS,$(KIT_VTS)) $(KIT_SRAM_2048X39_LIB) $(TARGETS_SLICE_LIB_SS)" \
+	DEF_FILE=$(TARGETS_TOP_DEF) SPEF_FILE=$(TARGETS_TOP_SPEF) SDC_FILE=constraints/harrier_acl.func.sdc \
+	RC_FILES="$(TARGETS_RC) flow/harrier_acl/layer_rc.tcl" VOLTS=$(TARGETS_VOLTS) NETS="VDD VSS" \
+	SOURCE_DIR=$(TARGETS_IR) FEEDS=top \
+	MACRO_POWER="fakeram7_2048x39 $(TARGETS_SRAM_2048X39_W)" \
+	PARTITION_POWER="acl_slice $(TARGETS_IR)/acl_slice.txt" \
+	RESULT_FILE=$(TARGETS_IR)/harrier_acl.txt \
+	$(PNR_RUN) $(TARGETS_SCRIPTS)/ir_drop.tcl > $(TARGETS_IR)/harrier_acl.log 2>&1; \
+	status=$$?; $(call targets_show,$(TARGETS_IR)/harrier_acl.log); exit $$status
+	$(PYTHON) $(TARGETS_SCRIPTS)/ir_sum.py --max-pct $(TARGETS_IR_MAX_PCT) \
+	  --partition $(TARGETS_IR)/acl_slice.txt --top $(TARGETS_IR)/harrier_acl.txt --nets VDD VSS \
+	  --signoff build/signoff_runs/acl_slice_full/report.json build/signoff_runs/harrier_acl_full/report.json \
+	  > $(TARGETS_IR)/sum.log; status=$$?; cat $(TARGETS_IR)/sum.log; exit $$status
+
+# ---------------------------------------------------------------- product rules
+
+targets-rules:
+	mkdir -p $(TARGETS_BUILD)
+	status=0; \
+	LEVEL=acl_slice DEF_FILE=$(TARGETS_SLICE_DEF) LEF_FILES="$(TARGETS_SLICE_LEFS)" \
+	CLOCK_PORT=clk CLOCK_LAYERS="M5 M6" STUB_MAX_UM=$(TARGETS_STUB_MAX_UM) PARTITIONS= RESERVE_LAYER= \
+	REPORT_FILE=$(TARGETS_BUILD)/product_rules_acl_slice.txt \
+	$(PNR_RUN) $(TARGETS_SCRIPTS)/product_rules.tcl > $(TARGETS_BUILD)/product_rules_acl_slice.log 2>&1 || status=1; \
+	$(call targets_show,$(TARGETS_BUILD)/product_rules_acl_slice.log); \
+	LEVEL=harrier_acl DEF_FILE=$(TARGETS_TOP_DEF) LEF_FILES="$(TARGETS_TOP_LEFS)" \
+	CLOCK_PORT=clk CLOCK_LAYERS="M5 M6 M7" STUB_MAX_UM=$(TARGETS_STUB_MAX_UM) PARTITIONS=acl_slice RESERVE_LAYER=M7 \
+	REPORT_FILE=$(TARGETS_BUILD)/product_rules_harrier_acl.txt \
+	$(PNR_RUN) $(TARGETS_SCRIPTS)/product_rules.tcl > $(TARGETS_BUILD)/product_rules_harrier_acl.log 2>&1 || status=1; \
+	$(call targets_show,$(TARGETS_BUILD)/product_rules_harrier_acl.log); \
+	exit $$status
+
+# ---------------------------------------------------------------- the scripts on altered copies
+
+TARGETS_TESTS := $(TARGETS_BUILD)/tests
+
+test-targets: test-targets-utilization test-targets-slvt test-targets-flat test-targets-ir test-targets-rules
+
+test-targets-utilization:
+	tests/targets_utilization.sh $(TARGETS_SLICE_DEF) $(TARGETS_TESTS)/utilization "$(PNR_RUN)" "$(TARGETS_SLICE_LEFS)"
+
+test-targets-slvt:
+	tests/targets_slvt.sh $(TARGETS_SLICE_DEF) $(TARGETS_TOP_DEF) $(TARGETS_TESTS)/slvt "$(PYTHON)"
+
+test-targets-flat:
+	LEF_FILES="$(TARGETS_FLAT_LEFS)" LIB_FILES_SS="$(call TARGETS_LIBS,SS)" LIB_FILES_FF="$(call TARGETS_LIBS,FF)" \
+	TOP=harrier_acl TOP_NETLIST=$(TARGETS_TOP_NETLIST) TOP_SPEF=$(TARGETS_TOP_SPEF) \
+	BLOCK_SPEF=$(TARGETS_SLICE_SPEF) BLOCK_MASTER=acl_slice BLOCK_CLOCK_PIN=clk \
+	SDC_FILE=constraints/harrier_acl.func.sdc CLOCK=clk MACRO_CELLS="fakeram7_*" \
+	SKEW_MAX_PS=$(TARGETS_SKEW_MAX_PS) INSERTION_MAX_PS=$(TARGETS_INSERTION_MAX_PS) \
+	tests/targets_flat.sh $(TARGETS_SLICE_NETLIST) $(TARGETS_TESTS)/flat "$(PNR_RUN)"
+
+test-targets-ir:
+	$(TARGETS_IR_SLICE) tests/targets_ir.sh $(TARGETS_IR)/u_slice0 $(TARGETS_TESTS)/ir "$(PNR_RUN)" "$(PYTHON)" \
+	  $(TARGETS_IR_MAX_PCT)
+
+test-targets-rules:
+	tests/targets_rules.sh $(TARGETS_SLICE_DEF) $(TARGETS_TESTS)/rules "$(PNR_RUN)" "$(TARGETS_SLICE_LEFS)" \
+	  $(TARGETS_STUB_MAX_UM)
