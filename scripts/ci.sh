@@ -51,8 +51,8 @@ flow_lane() {
   step equiv-slice make equiv-slice
   step equiv-slice-fails make equiv-slice-fault
   step abstract-slice make abstract-slice
-  step synth-top make synth-top
-  step place-top make place-top
+  step synth-top make synth-top TOP_SLICE_DIR=$PWD/build/acl_slice/abstract_placed
+  step place-top make place-top TOP_SLICE_DIR=$PWD/build/acl_slice/abstract_placed
   step check-top make check-top
   step equiv-top make equiv-top
   step equiv-top-fails make equiv-top-fault
