@@ -53,7 +53,7 @@ flow_lane() {
   step abstract-slice make abstract-slice
   step synth-top make synth-top TOP_SLICE_DIR=$PWD/build/acl_slice/abstract_placed
   step place-top make place-top TOP_SLICE_DIR=$PWD/build/acl_slice/abstract_placed
-  step check-top make check-top
+  step check-top make check-top TOP_SLICE_DIR=$PWD/build/acl_slice/abstract_placed
   step equiv-top make equiv-top
   step equiv-top-fails make equiv-top-fault
   step gate make flow-gate
