@@ -90,9 +90,8 @@ abstract-slice: $(SLICE_BUILD)/abstract_placed/acl_slice.lef
 
 $(SLICE_BUILD)/abstract_placed/acl_slice.lef: $(SLICE_BUILD)/place.def flow/common/abstract.tcl
 	mkdir -p $(@D)
-	for corner in SS FF; do \
-	  libs="$(call kit_libs,SS,$(KIT_VTS)) $(KIT_SRAM_64X256_LIB)"; \
-	  [ $$corner = FF ] && libs="$(call kit_libs,FF,$(KIT_VTS)) $(KIT_SRAM_64X256_LIB)"; \
+	for corner in SS TT FF; do \
+	  libs="$(call kit_libs,$${corner},$(KIT_VTS)) $(KIT_SRAM_64X256_LIB)"; \
 	  DB_FILE=$(SLICE_PLACED) LIB_FILES="$$libs" CORNER=$$corner SDC_FILE=constraints/acl_slice.func.sdc RC_FILE=$(KIT_DIR)/setRC.tcl \
 	  NO_DRIVING_CELL=1 LEF_FILE=$@ LIB_FILE=$(@D)/acl_slice_$$corner.lib \
 	  $(PNR_RUN) flow/common/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 \
@@ -147,17 +146,17 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def
 	$(SLICE_ORFS) do-gds
 	cp $(SLICE_RESULTS)/6_final.gds $@
 
-# Views for the top: LEF abstract, one timing view a corner, each in a session of its
-# own and from constraints without a driving cell, the netlist and the parasitics
+# Views for the top: LEF abstract, one timing view a corner (SS, TT and FF), each in a
+# session of its own and from constraints without a driving cell, the netlist and the
+# parasitics
 SLICE_VIEWS := $(SLICE_BUILD)/abstract
 
 views-slice: $(SLICE_VIEWS)/acl_slice.lef $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef
 
 $(SLICE_VIEWS)/acl_slice.lef: $(SLICE_BUILD)/final.def flow/common/abstract.tcl
 	mkdir -p $(@D)
-	for corner in SS FF; do \
-	  libs="$(call kit_libs,SS,$(KIT_VTS)) $(KIT_SRAM_64X256_LIB)"; \
-	  [ $$corner = FF ] && libs="$(call kit_libs,FF,$(KIT_VTS)) $(KIT_SRAM_64X256_LIB)"; \
+	for corner in SS TT FF; do \
+	  libs="$(call kit_libs,$${corner},$(KIT_VTS)) $(KIT_SRAM_64X256_LIB)"; \
 	  DB_FILE=$(SLICE_RESULTS)/6_final.odb SPEF_FILE=$(SLICE_RESULTS)/6_final.spef \
 	  LIB_FILES="$$libs" CORNER=$$corner SDC_FILE=constraints/acl_slice.func.sdc RC_FILE=$(KIT_DIR)/setRC.tcl \
 	  NO_DRIVING_CELL=1 CLOCK_TREE_BUILT=1 LEF_FILE=$@ LIB_FILE=$(@D)/acl_slice_$$corner.lib \

@@ -36,7 +36,7 @@ signoff_lane() {
   after place-slice
   step early-slice make early-slice
   after place-top
-  step early-top make early-top
+  step early-top signoff run signoff/harrier_acl.toml --early build/harrier_acl/place.def -D slice_views=build/acl_slice/abstract_placed
 }
 
 flow_lane() {

@@ -4,6 +4,10 @@ design = "designs/harrier_acl.json"
 # clk and aclk come from one clock unit, aclk = clk / 2, edge-aligned
 related_clocks = [["clk", "aclk"]]
 
+# the slice views the top is timed by; integration points this at the placed slice's
+[vars]
+slice_views = "build/acl_slice/abstract"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/harrier_acl.func.sdc"]
@@ -34,6 +38,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains of the top are stitched by location after the first global placement"
 
+# BRESP and RRESP answer OKAY (0) or SLVERR (2), so their bit 0 is tied low
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the AXI4-Lite slave answers only OKAY or SLVERR, whose low bit is 0"
+
 # both resets are outside pins, synchronized in both clock domains by acl_sync
 [[crossing]]
 scheme = "synchroniser"
@@ -45,9 +55,9 @@ reason = "asynchronous reset pins, released through two-flop synchronizers in ea
 # each written in a session of its own
 [[macro]]
 name = "acl_slice"
-lef = "build/acl_slice/abstract/acl_slice.lef"
+lef = "$slice_views/acl_slice.lef"
 gds = "build/acl_slice/final.gds"
-lib = { slow = "build/acl_slice/abstract/acl_slice_SS.lib", typical = "build/acl_slice/abstract/acl_slice_TT.lib", fast = "build/acl_slice/abstract/acl_slice_FF.lib" }
+lib = { slow = "$slice_views/acl_slice_SS.lib", typical = "$slice_views/acl_slice_TT.lib", fast = "$slice_views/acl_slice_FF.lib" }
 
 # index and action tables: the kit's macro with the project's own model
 [[macro]]
