@@ -89,3 +89,72 @@ earlier, would remove these paths.
 Insertion delay is about 325 to 380 ps against the plan's 280 ps. Most of it
 comes from the balancing of the 35 gated branches, whose gates reach the clock
 up to 190 ps before the last register (CTS-0927).
+
+Second round: gate copies
+-------------------------
+
+With the input key and write-data registers loading every cycle, the two input
+clock gates are gone and 33 gates remain. On the new netlist the first-round
+settings gave a tree of 743 buffers, 9 to 11 levels deep, with the registers at
+360 to 464 ps (mean 401 ps). The gates that set this are the ones whose
+registers spread over a whole channel or the band. The channel head gates and
+the order and priority gates drive 128 to 1,260 registers over 200 to 355 um,
+so each leads a subtree of four or five levels and is clocked about 230 ps
+after the pin, and every other branch is padded to match:
+
+.. code-block:: text
+
+   GATE g_channel[0].u_channel.u_head_wdata_gate.u_icg  clk 232.9  sinks 256  span 355 um  sinks at 387.2-410.8
+   GATE u_tree.u_order_gate.u_icg                       clk 233.5  sinks 1260 span 311 um  sinks at 388.6-404.0
+
+We now let the tree builder copy clock gates (``-clone_clock_gates``). It makes
+about 130 copies, each placed beside a cluster of its registers and driving it
+as a leaf. With the input gates gone, every enable comes from a register inside
+the slice, so the copies cost no setup. The other options tried on the same
+placement are in the table (tree's own latency, then the late clock arrival at
+the flops at SS with the derate, on estimated wires, and setup after repair).
+
+=====================================  =======  =====  ===========  ==========  ======  =========
+Setting                                Buffers  Depth  Tree (ps)    Flops mean  Spread  Setup SS
+=====================================  =======  =====  ===========  ==========  ======  =========
+First-round settings                   743      9-11   368.6-393.6  401.0       104.2   +10.2
+Gate copies (kept)                     455      9-10   331.1-359.8  362.7       67.9    +13.4
+Copies, BUFx16f at the root            462      9-11   356.6-380.5  391.1       64.6    +10.1
+Copies, 100 um between buffers         470      10-12  365.0-386.4  398.8       65.2    +10.0
+Copies, leaf slew aim 55 ps            356      8-9    330.0-361.6  365.6       86.0    +10.5
+Copies, leaf slew aim 64 ps            306      7-9    314.3-348.2  357.6       125.9   +10.2
+Copies, ``-max_skew 30``               641      10-12  389.4-403.7  419.2       60.5    +11.7
+=====================================  =======  =====  ===========  ==========  ======  =========
+
+``set_wire_rc -clock -layer M5`` changed nothing, since the tree builder prices
+trunks by the layers that they will be routed on (EST-0326). ``-max_skew 50``
+and ``-max_sink_slew 100`` gave the same tree as the kept setting, because the
+leaf slew aim of 37.5 ps from the libraries binds (LPN-0154). A looser slew aim
+saves buffers but widens the spread, which the port registers cannot afford.
+
+Insertion delay is still about 60 ps over the plan's 280 ps. The floor is the
+wire to the far corners of the SRAM stack. The farthest register
+(``g_channel[3].u_channel.sram_we[3]``) lies 472 um from the clock pin, and its
+clock passes nine BUFx12f stages of about 45 ps per 100 um of trunk:
+
+.. code-block:: text
+
+   clkbuf_0_clk         (204.1, 346.7)   33.3
+   clkbuf_1_0_0_clk     (193.3, 288.1)   69.1
+   clkbuf_2_0_0_clk     (165.5, 253.0)  109.6
+   clkbuf_3_0_0_clk     (165.5, 164.7)  165.8
+   clkbuf_4_2__f_clk    (267.6, 160.4)  218.9
+   clkbuf_leaf_3_clk    (355.7, 132.8)  269.1
+   ...                                  377.4 at the register
+
+Ignoring gate delays when balancing (``-no_insertion_delay``) still gave a tree
+of 302 ps to its earliest sink, so with this outline and the clock pin in the
+middle of the north edge, about 300 ps is what the tree builder reaches. On the
+routed slice the flow reads 311 to 399 ps at the flops (mean 346 ps, extracted,
+derated), and sign-off reads a clock latency of 320.8 ps with 67.8 ps of skew.
+With the top's 280 ps to the pin, that is 601 ps against the specification's
+650 ps, but the latest register by the flow's figure would reach 679 ps.
+
+After timing repair the hook now runs ``repair_design`` once more with a 10%
+slew and capacitance margin, since the hold repair's HB delay cells can end up
+driving long nets.

@@ -48,3 +48,43 @@ the requirement of no overflow before detailed routing is not met. The setup
 misses at global route are the two input clock gates described in the clock
 tree record. The channel width itself (about 30 um) is unchanged, and the
 congestion picture was not compared against the detailed routes.
+
+Second round: wider channels and slew repair
+--------------------------------------------
+
+The outline is now sized for 54% after growth instead of 56%, which makes it
+409.2 x 347.0 um (1.179:1) and each logic channel 31.75 um wide instead of
+29.9 um. Placed utilization is 52.0% (check-slice reads 52.3% with taps). The
+other tries were judged at global route, each from its own placement and tree:
+
+==========================================  ========  =========  ==========  ==========
+Try                                         Overflow  Setup SS   Hold FF     Flops mean
+                                            (tracks)  (ps)       (ps)        (ps)
+==========================================  ========  =========  ==========  ==========
+54%, stock hook adjustments (kept)          0 and 4   +15.8      +0.6        390.8
+54%, M2 22%, M3 17%                         1         -0.1       -3.6        403.5
+54%, M3 15%                                 1         +16.2      +1.9        401.9
+54%, M2 22%, M3 15%                         8         +16.4      +1.4        400.6
+54%, M2 20%, M3 15%                         1         +12.5      +1.1        401.8
+52% (channels 33.7 um)                      3         +6.9       -5.9        444.9
+54%, placer aims at 0.85 of capacity        140       +9.5       +3.1        435.6
+54%, placement density 0.42                 25        -17.7      -6.9        442.6
+==========================================  ========  =========  ==========  ==========
+
+The remaining overflow lies one track at a time on M2 and M3 in the middle of
+the channels at mid-stack, for example at (159.6, 122.0) and (52.4, 133.1) um,
+where the channel logic gathers between the SRAM rows. The congestion picture
+shows the same bands. Lower layer reserves only move the overflow around,
+and spreading the cells (a lower density, or a stricter routability aim in the
+placer) made routing and the clock worse.
+
+The global route step is not exactly repeatable. Two builds by make from the
+same files gave 55,995 and 57,066 cells after repair, and overflow of 4 and 0
+tracks after the last reroute (the second reports no congestion markers,
+GRT-1279). The routed slice of this round is the second build. Before the
+final reroute it still had 6 tracks over after the hold repair.
+
+Hold repair in the stock step comes after its slew repair, so the hook after
+global routing now repairs slew and capacitance once more, with a 10% margin,
+and reroutes the changed nets (32 slew misses, 43 cells resized and 4 buffers
+in the routed build).

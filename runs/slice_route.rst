@@ -53,3 +53,32 @@ functional constraints without a driving cell, on the extracted parasitics.
 Not checked here: the views against the routed database at the top, the
 congestion picture against the detailed routes, and KLayout's DRC, which runs
 in sign-off.
+
+Second round
+------------
+
+The rebuild of this round (``make grt-slice route-slice gds-slice views-slice``
+from synthesis, then the views again with a typical corner added) routed to
+zero router violations. The flow's figures:
+
+==========================  =========  =========  =========
+Figure                      Tree       Global     Routed,
+                                       route      extracted
+==========================  =========  =========  =========
+Setup WNS, SS (ps)          +13.4      +15.8      +10.4
+Setup TNS, SS (ps)          0.0        0.0        0.0
+Setup WNS, FF (ps)          +123.7     +116.4     +105.1
+Hold WNS, SS (ps)           +20.9      +15.6      +20.2
+Hold WNS, FF (ps)           +10.0      +0.6       +9.7
+Overflow (tracks)           -          0          -
+Router violations           -          -          0
+Cells (no taps or fill)     54,151     57,066     57,066
+Cell area (um2)             7,173      7,423      7,423
+Utilization                 52.2%      52.4%      52.4%
+Clock at flops, SS late     329-397    351-485    311-399
+(ps, derated)
+Mean clock arrival (ps)     362.7      390.8      345.8
+==========================  =========  =========  =========
+
+The views are now written for SS, TT and FF, each in a session of its own,
+since the top's sign-off also reads a typical view of the slice.

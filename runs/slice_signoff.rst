@@ -49,3 +49,49 @@ Wire length                  1.830 m     -
 
 The DRC deck, power, static drop and all simulation checks are not judged in
 this run.
+
+Second full run
+---------------
+
+The second full run, DRC included, took 42 minutes on 6 cores. The verdict was
+FAIL, on the mutants alone:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 2283 s
+     fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 2509 s
+   SIGNOFF FAIL acl_slice (not signed off): 26 passed; failed: mutants
+
+Setup now passes at every corner, since the input key and write-data
+registers load every cycle and their clock gates are gone. The port registers
+sit within 23.9 ps of the mean clock arrival, the copied gates having taken
+the gated branches off their own subtrees. The slew misses are cleared by the
+repair after hold repair. The bench builds with the 2048x39 model and passes,
+as do coverage, gate simulation, power and drop. The surviving mutants lie in
+the priority tree, the channel read path and reset conditions. They are a
+matter for the bench, not for the layout.
+
+The DRC deck ran on 287 of 1,435 windows and found nothing beyond the rules
+that stock blocks also break (145,789 markers in 12 such rules).
+
+===========================  ==========  ==========  =================
+Check                        First run   Second run  Limit
+===========================  ==========  ==========  =================
+Setup WNS, func SS           -56.3 ps    +19.0 ps    0
+Hold WNS, all corners        +8.2 ps     +7.4 ps     0
+Port skew, func SS           39.1 ps     23.9 ps     35.7 ps
+Slew misses                  112         0           320 ps
+Clock latency                -           320.8 ps    -
+Clock skew                   -           67.8 ps     -
+Static drop                  -           0.84%       5%
+Router violations            0           0           0
+Cells (placed)               -           57,066      -
+Utilization                  -           52.6%       -
+Mutants caught               -           76.7%       85%
+===========================  ==========  ==========  =================
+
+This run wrote the slice's first rows to ``runs/signoff.csv``. The skew of
+67.8 ps is over the 50 ps that the plan gives a slice, though within the
+specification's 120 ps in all. Not checked here: the views against the routed
+database at the top.

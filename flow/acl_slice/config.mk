@@ -20,17 +20,18 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Floorplan: the outline follows from the SRAM count at 56% after growth. Scan flops
-# (SDFHx1 is 1.35 um wide against 1.08), hold buffers on about 1,400 SRAM inputs and
-# repair are taken to bring the synthesized cells to 1.8 times their area, so 40
-# entries (66,912 um2 of SRAM, 5,409 um2 of cells) give 136,900 um2. The aspect aim
-# of 1.18 keeps the outline under 1.2:1 after snapping to rows and sites, about
-# 402 x 341 um. The band above the 238 um SRAM stack keeps at least 100 um for the
-# port registers, channel heads, the 46.8 um metadata SRAMs and the tree. Plain
-# channels of 5.4 um (100 sites, under the 12 um limit) leave about 30 um to each
-# logic channel.
+# Floorplan: the outline follows from the SRAM count at 54% after growth, two points
+# under the 56% limit. Scan flops (SDFHx1 is 1.35 um wide against 1.08), hold buffers
+# on about 1,400 SRAM inputs and repair are taken to bring the synthesized cells to
+# 1.8 times their area, so 40 entries (66,912 um2 of SRAM, 5,420 um2 of cells) give
+# 142,000 um2. The aspect aim of 1.18 keeps the outline under 1.2:1 after snapping to
+# rows and sites, about 409 x 347 um. The band above the 238 um SRAM stack keeps at
+# least 100 um for the port registers, channel heads, the 46.8 um metadata SRAMs and
+# the tree. Plain channels of 5.4 um (100 sites, under the 12 um limit) leave about
+# 32 um to each logic channel. At 56% the channels were 30 um, and global routing
+# kept 13 tracks of overflow on M2 and M3 at their edges, where the SRAM pins escape.
 export PRE_FLOORPLAN_TCL = $(ACL_FLOW)/outline.tcl
-export ACL_UTILIZATION = 56
+export ACL_UTILIZATION = 54
 export ACL_ASPECT = 1.18
 export ACL_CELL_GROWTH = 1.8
 export ACL_BAND_MIN = 100
@@ -66,9 +67,12 @@ export MAX_ROUTING_LAYER = M6
 # trunks double spacing, so the tree itself applies no rule. The SRAMs are taken off
 # the clock before the tree and hung on the register tree after it. Port budgets then
 # follow the tree, so the hook sources the constraints again before timing repair.
+# Clock gates may be copied: a gate whose registers spread over the channel (the
+# channel heads, the priority and order registers) then gets one copy a cluster,
+# placed beside it, and clocked late instead of leading a subtree of its own.
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L -no_inverters -max_skew 40 -max_sink_slew 70 \
-  -apply_ndr none
+  -apply_ndr none -clone_clock_gates
 export PRE_CTS_TCL = $(ACL_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(ACL_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

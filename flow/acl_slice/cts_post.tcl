@@ -17,6 +17,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 stage_report cts_before_repair
 repair_timing_helper
+
+# Hold repair uses the weak HB delay cells, which can end up driving long nets, so
+# slew and capacitance are repaired after it, with a margin for extraction
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+
 product_padding
 detailed_placement
 check_placement

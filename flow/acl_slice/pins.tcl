@@ -6,10 +6,9 @@ set die [$block getDieArea]
 set width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
 set height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
 
-# The lookup inputs stand in the middle 100 um, beside the clock. lk_valid and
-# ta_valid & ta_write enable the clock gates of the input register straight from the
-# pins, and a gate is clocked ahead of its registers by its whole subtree, so both the
-# gates and the key registers that they drive must stay close to the pins.
+# The lookup inputs stand in the middle 100 um, beside the clock. Their input
+# registers then sit at the middle of the band, from where the key and write data
+# fan out to all four channels over the shortest wires.
 set middle {}
 set signals {}
 foreach term [$block getBTerms] {
