@@ -23,8 +23,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
 # Every input is driven by a BUFx4f and every output sees 2 fF, about one BUFx4f input and
-# 10 um of wire to the neighbouring block.
-set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
+# 10 um of wire to the neighbouring block. The hand-off timing views are written without
+# the driving cell, which their arcs would otherwise carry.
+if {![info exists ::env(NO_DRIVING_CELL)]} {
+  set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 2.0 [all_outputs]
 
 # derates
@@ -87,10 +90,12 @@ set_input_delay {*}$aclk_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$aclk_outside -max 0 [get_ports {scan_out[7]}]
 set_output_delay {*}$aclk_outside -min 0 [get_ports {scan_out[7]}]
 
-# The scan ports are static while scan_en is low: the chip's test controller holds
-# scan_in and ignores scan_out outside shift mode, which times them at 200 MHz. Their
-# wires run up to 800 um between the west pins and the far slices, so setup is left to
-# shift mode here, and hold stays checked.
+# The scan ports are static while scan_en is low. The chip's test controller holds
+# scan_in and ignores scan_out outside shift mode, which times them at 200 MHz, and the
+# testbench must check that scan_en stays low in every functional run. Their wires run up
+# to 700 um from the west pins to the far slices and missed a functional cycle by up to
+# 370 ps after the clock tree, so setup is left to shift mode here, and hold stays
+# checked.
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 

@@ -12,11 +12,13 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(TOP_ROOT)/constraints/harrier_acl.func.sdc
 
 # Cells: RVT first (taps, ties, fillers), LVT and SLVT where timing needs them. The
-# slice views (TOP_SLICE_LEF, TOP_SLICE_LIB_SS, TOP_SLICE_LIB_FF) come from the caller.
+# slice views (TOP_SLICE_LEF, TOP_SLICE_LIB_SS, TOP_SLICE_LIB_FF, TOP_SLICE_GDS) come from
+# the caller.
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(TOP_SLICE_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(TOP_SLICE_LIB_SS)
+export ADDITIONAL_GDS = $(TOP_SLICE_GDS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
   $(TOP_SLICE_LIB_SS)
@@ -58,7 +60,7 @@ export TOP_EAST_MARGIN = 16
 
 # Regions by module for the first placement: the west one ends at the index SRAM, the
 # middle one is 200 um wide between the four slices' pin edges, and the east one starts
-# 40 um before the action SRAMs
+# 40 um before the action SRAMs. The key builder's inner gates join the west one too.
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl
 export TOP_WEST_MODULES = u_ready u_key u_ctrl.u_front
 export TOP_CENTRE_MODULES = u_queue u_merge
@@ -66,6 +68,7 @@ export TOP_CENTRE_HALF_WIDTH = 100
 export TOP_EAST_MODULES = u_action u_result
 export TOP_EAST_REACH = 40
 export TOP_REGION_ROUNDS = 3
+export TOP_ENCLOSED_MODULES = u_key
 
 export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
@@ -78,7 +81,12 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_pre.tcl
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
 export TOP_RESET_PORTS = rst_n aresetn
+
+# Chains by clock, seven on clk and chain 7 on aclk, each starting and ending near the
+# scan ports at the west edge
 export SCAN_CHAINS = 8
+export SCAN_CLOCKS = clk 7 aclk 1
+export SCAN_PORT_EDGE = west
 export TOP_BUS_ROUTING_TCL = $(TOP_ROOT)/tools/harrier_acl_bus_routing.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/setup_pre.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/stage_pre.tcl
@@ -88,13 +96,42 @@ export POST_RESIZE_TCL = $(TOP_FLOW)/setup_repair.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# clock tree: LVT buffers, trunks on M5 to M7
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export PRE_CTS_TCL = $(TOP_FLOW)/stage_pre.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/stage_pre.tcl
+# Clock tree: LVT buffers only, no inverters and skew bounded, or the tree builder spends
+# it on timing. The tree is built for the spine's registers alone, with the SRAMs hung on
+# it afterwards. The slice clock pins then get a tree of their own from the port, and the
+# register tree is delayed behind it until the spine's registers meet the slices' mean
+# register arrival. That lies TOP_SLICE_INSERTION behind the slice pin, 382 ps in the
+# slice's routed report at SS with the 5% late derate, which the hook's arrivals carry
+# too. aclk's root is
+# delayed to the clk arrival at the bridge registers (u_ctrl.u_regs, on the clk side of
+# the AXI4-Lite toggles). The product rule gives the trunks double spacing afterwards,
+# and the hook reads the constraints again before timing repair.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L -no_inverters -max_skew 40 -max_sink_slew 70 \
+  -apply_ndr none
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE = $(SDC_FILE)
+export TOP_SLICE_INSERTION = 382
+export TOP_BRIDGE_REGISTERS = u_ctrl.u_regs.*
+export TOP_CLOCK_DELAY_CELL = HB4xp67_ASAP7_75t_L
 
-# the flow's drop analysis needs resistance on M8 and M9
+# Repair at both corners, with margins for the step from estimated to extracted wires
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Global route: non-leaf clock nets on M5 to M7 (the product rule), leaf nets with the
+# signals
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/stage_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_post.tcl
+
+# Detailed route and finish. ASAP7 has no antenna or metal fill rules, so fill is the
+# platform's filler and decap cells in every gap. The flow's drop analysis needs
+# resistance on M8 and M9, which the hook before the final report gives them.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_post.tcl
 
 # reports
 export SKIP_REPORT_METRICS = 1

@@ -89,6 +89,81 @@ for {set round 0} {$round < $::env(TOP_REGION_ROUNDS)} {incr round} {
   set member [dict merge $member $joined]
 }
 
+# Gates inside the modules of TOP_ENCLOSED_MODULES
+# A gate still outside joins the region of those modules when every register that it is
+# fed from or feeds, through other gates, belongs to them (ports aside). The rounds above
+# miss the key builder's byte selection, a tree of gates whose inner levels have no
+# neighbour in a region, and the placer put it east of the index SRAM, where 5,400 nets
+# then had to pass the SRAM in 3,600 tracks. Taking in every module's inner gates this
+# way crowded the west end, and register paths of the control there missed by 540 ps.
+proc region_register {inst} {
+  set master [$inst getMaster]
+  expr {[$master getType] ne "CORE" || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]}
+}
+
+proc region_of {inst} {
+  upvar #0 region_member member
+  set id [$inst getId]
+  foreach module $::env(TOP_ENCLOSED_MODULES) {
+    if {[string match "${module}.*" [$inst getName]] && [dict exists $member $id]} {
+      return [dict get $member $id]
+    }
+  }
+  return outside
+}
+
+proc region_cone {inst direction} {
+  upvar #0 region_cones cones
+  set key "$direction [$inst getId]"
+  if {[dict exists $cones $key]} {
+    return [dict get $cones $key]
+  }
+  dict set cones $key {}
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {$direction eq "in" && [$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      set others [expr {$driver eq "NULL" ? {} : [list $driver]}]
+    } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
+      set others [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+    } else {
+      continue
+    }
+    foreach other $others {
+      set next [$other getInst]
+      if {[region_register $next]} {
+        dict set found [region_of $next] 1
+      } else {
+        foreach region [region_cone $next $direction] {
+          dict set found $region 1
+        }
+      }
+    }
+  }
+  set found [dict keys $found]
+  dict set cones $key $found
+  return $found
+}
+
+set ::region_member $member
+set ::region_cones {}
+set enclosed 0
+foreach inst [$block getInsts] {
+  if {[dict exists $member [$inst getId]] || [region_register $inst]} {
+    continue
+  }
+  set regions_seen [lsort -unique [concat [region_cone $inst in] [region_cone $inst out]]]
+  if {[llength $regions_seen] == 1 && $regions_seen ne "outside"} {
+    dict set member [$inst getId] $regions_seen
+    incr enclosed
+  }
+}
+utl::info FLW 964 "regions: $enclosed gates between registers of one region"
+
 dict for {name spec} $regions {
   lassign $spec x1 x2 modules
   set region [odb::dbRegion_create $block $name]
