@@ -1,4 +1,4 @@
-# Equivalence of each level's placed netlist with its RTL. Included from the
+# Equivalence of each level's routed netlist with its RTL. Included from the
 # Makefile after tools/tools.mk and flow/common/asap7.mk.
 
 .PHONY: equiv-slice equiv-slice-fault equiv-top equiv-top-fault
@@ -22,10 +22,10 @@ equiv_job = sed -e "s|@CANDIDATE@|$(3)|" -e "s|@LIBERTY@|$(foreach lib,$(4),'$(l
 EQUIV_SLICE := $(EQUIV_HOME)/slice
 EQUIV_SLICE_RTL := $(call design_files,designs/acl_slice.json)
 EQUIV_SLICE_LIBS = $(call kit_libs,SS,$(KIT_VTS)) $(KIT_SRAM_64X256_LIB)
-# the database that build/acl_slice/place.def is written from
-EQUIV_SLICE_DB ?= $(SLICE_PLACED)
+# the database that build/acl_slice/final.def is written from
+EQUIV_SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
 
-$(EQUIV_SLICE)/netlist/acl_slice.v: build/acl_slice/place.def flow/common/write_netlist.tcl
+$(EQUIV_SLICE)/netlist/acl_slice.v: build/acl_slice/final.def flow/common/write_netlist.tcl
 	test -n "$(EQUIV_SLICE_DB)" && test -f "$(EQUIV_SLICE_DB)"
 	mkdir -p $(@D)
 	DB_FILE=$(EQUIV_SLICE_DB) NETLIST_FILE=$@ $(PNR_RUN) flow/common/write_netlist.tcl \
@@ -59,16 +59,16 @@ equiv-slice-fault: $(EQUIV_SLICE)/in/ref.v $(EQUIV_SLICE)/in/acl_slice.v tools/e
 
 # The placed top against the RTL gave no answer within the budget (the search for a
 # register relation ran out at about 460 s), so the proof runs in two steps: the
-# synthesized netlist against the RTL, then the placed netlist against the synthesized
+# synthesized netlist against the RTL, then the routed netlist against the synthesized
 # one with the registers paired by name. Both must pass.
 EQUIV_TOP := $(EQUIV_HOME)/top
 EQUIV_TOP_RTL := $(call design_files,designs/harrier_acl.json)
 EQUIV_TOP_LIBS = $(call kit_libs,SS,$(KIT_VTS)) $(KIT_SRAM_2048X39_LIB)
 EQUIV_TOP_SYNTH ?= build/harrier_acl/synth/harrier_acl.v
-# the database that build/harrier_acl/place.def is written from
-EQUIV_TOP_DB ?= $(TOP_RESULTS)/3_place.odb
+# the database that build/harrier_acl/final.def is written from
+EQUIV_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
 
-$(EQUIV_TOP)/netlist/harrier_acl.v: build/harrier_acl/place.def flow/common/write_netlist.tcl
+$(EQUIV_TOP)/netlist/harrier_acl.v: build/harrier_acl/final.def flow/common/write_netlist.tcl
 	test -n "$(EQUIV_TOP_DB)" && test -f "$(EQUIV_TOP_DB)"
 	mkdir -p $(@D)
 	DB_FILE=$(EQUIV_TOP_DB) NETLIST_FILE=$@ $(PNR_RUN) flow/common/write_netlist.tcl \
@@ -102,7 +102,7 @@ equiv-top: $(EQUIV_TOP_INPUTS)
 	$(EQUIV_RUN) $(EQUIV_TOP) top_synth.job
 	$(EQUIV_RUN) $(EQUIV_TOP) top_place.job
 
-# one gate changed in a copy of the placed netlist must fail the second step
+# one gate changed in a copy of the routed netlist must fail the second step
 equiv-top-fault: $(EQUIV_TOP_INPUTS)
 	tools/equiv_fault.sh $(EQUIV_TOP)/in/harrier_acl.v $(EQUIV_TOP)/in/harrier_acl_fault.v
 	$(call equiv_job,tools/equiv_top_place.job,$(EQUIV_TOP)/top_place_fault.job,harrier_acl_fault.v,$(EQUIV_TOP_LIBS))
