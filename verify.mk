@@ -32,12 +32,21 @@ mutants-top:
 ci:
 	bash scripts/ci.sh
 
-# negative slack or router violations that signoff/pending does not list
+# both levels from a clean checkout to GDS, sign-off at each level and the project's
+# own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
+
+# negative slack or router violations of the routed levels that signoff/pending does not list
+SLICE_FLOW_LOGS := build/acl_slice/orfs/logs/asap7/acl_slice/base
+TOP_FLOW_LOGS := build/harrier_acl/orfs/logs/asap7/harrier_acl/base
+
 .PHONY: flow-gate test-flow-gate
 flow-gate:
 	$(PYTHON) scripts/flow_gate.py \
-	  --level acl_slice build/acl_slice/place_timing.txt - \
-	  --level harrier_acl build/harrier_acl/place_timing.txt -
+	  --level acl_slice $(SLICE_FLOW_LOGS)/6_report.log $(SLICE_FLOW_LOGS)/5_2_route.log \
+	  --level harrier_acl $(TOP_FLOW_LOGS)/6_report.log $(TOP_FLOW_LOGS)/5_2_route.log
 
 test-flow-gate:
 	bash tests/flow_gate_fails.sh

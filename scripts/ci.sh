@@ -36,7 +36,7 @@ signoff_lane() {
   after place-slice
   step early-slice make early-slice
   after place-top
-  step early-top signoff run signoff/harrier_acl.toml --early build/harrier_acl/place.def -D slice_views=build/acl_slice/abstract_placed
+  step early-top make early-top
 }
 
 flow_lane() {
@@ -48,14 +48,19 @@ flow_lane() {
   step place-slice make place-slice
   step check-slice make check-slice
   step check-slice-fails make test-check-slice
+  step route-slice make route-slice
+  step gds-slice make gds-slice views-slice
   step equiv-slice make equiv-slice
   step equiv-slice-fails make equiv-slice-fault
-  step abstract-slice make abstract-slice
-  step synth-top make synth-top TOP_SLICE_DIR=$PWD/build/acl_slice/abstract_placed
-  step place-top make place-top TOP_SLICE_DIR=$PWD/build/acl_slice/abstract_placed
-  step check-top make check-top TOP_SLICE_DIR=$PWD/build/acl_slice/abstract_placed
+  step scan-shift-slice make scan-shift-slice
+  step synth-top make synth-top
+  step place-top make place-top
+  step check-top make check-top
+  step route-top make route-top
+  step gds-top make gds-top
   step equiv-top make equiv-top
   step equiv-top-fails make equiv-top-fault
+  step scan-shift-top make scan-shift-top
   step gate make flow-gate
   step gate-fails make test-flow-gate
 }

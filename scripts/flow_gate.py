@@ -42,6 +42,10 @@ def main():
     failures = []
 
     for name, timing, route_log in args.level:
+        missing = [path for path in (timing, route_log) if path != "-" and not pathlib.Path(path).exists()]
+        if missing:
+            failures.append(f"{name}: {' and '.join(missing)} missing")
+            continue
         text = pathlib.Path(timing).read_text()
         slacks = stage_slacks(text)
         if not slacks:
