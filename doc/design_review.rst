@@ -1,10 +1,9 @@
 HARRIER-ACL design review
 =========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it. They had only the specification and the plan, worked concrete cases
-through the plan step by step and recomputed its budgets, and reported only
-faults they could show with a failing case. Every finding below is fixed in
+The plan was reviewed once before any design work. The review had only the
+specification and the plan, worked concrete cases through the plan by reading
+and arithmetic, and recomputed its budgets. Every finding below is fixed in
 HARRIER-ACL plan and, where it concerns the ports and registers, in
 HARRIER-ACL interface. A second review of the plan gave the cases N1 to N5.
 

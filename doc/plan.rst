@@ -495,17 +495,30 @@ Product-rule report   one per level, from the routed database
 Counts and choice of ENTRIES
 ----------------------------
 
-The counts of the first synthesis and the first placement at 40 entries are
-below, and their runs are recorded in runs/. ``ENTRIES`` is then chosen from
-the placed count as described under Cells and ENTRIES.
+The counts below are at 40 entries. The first rows come from the first
+synthesis and placement of each level, the later ones from the second rounds
+whose records are in runs/ (runs/slice_rows.txt and runs/top_rows.txt). The
+block counts four slices and the top, without taps.
 
-==================  ==========  ==========  ===================
-Stage               Slice       Top         Block (4 slices
-                                            and top)
-==================  ==========  ==========  ===================
-First synthesis
-First placement
-==================  ==========  ==========  ===================
+=========================  ==========  ==========  ==========
+Stage                      Slice       Top         Block
+=========================  ==========  ==========  ==========
+First synthesis            38,430      35,015      188,735
+First placement            56,128      43,973      268,485
+Second round, placed       51,753      52,070      259,082
+Second round, routed       57,066      63,579      291,843
+=========================  ==========  ==========  ==========
+
+We keep ``ENTRIES`` at 40. The placed count is 4% under the estimate of
+270,000, and the routed count, with the hold buffers of both levels, is 8%
+over it. One more entry adds about 1,250 cells a slice, so 41 or 42 entries
+would bring the placed count to 264,000 or 269,000. Both need a ninth SRAM
+column, which leaves channels of about 21 um, and the slice already kept 13
+tracks of overflow at the SRAM pins with 30 um channels (runs/slice_global_route.rst).
+Fewer entries would bring the routed count nearer 270,000, but they would cut
+the table below the specified 10,240 rules (4 slices x 64 buckets x 40
+entries) and the SRAM count below 178, so the count stays an estimate that
+the design does not follow.
 
 RTL freeze
 ----------
