@@ -170,6 +170,19 @@ $(SLICE_BUILD)/final.v: $(SLICE_BUILD)/final.def
 $(SLICE_BUILD)/final.spef: $(SLICE_BUILD)/final.def
 	cp $(SLICE_RESULTS)/6_final.spef $@
 
+# Layout pictures of the routed levels for the documents, committed with this rule as
+# their generator
+PICTURES := doc/images/acl_slice.png doc/images/harrier_acl.png
+.PHONY: pictures
+pictures: $(PICTURES)
+
+doc/images/acl_slice.png: $(SLICE_BUILD)/final.def flow/common/picture.tcl
+	mkdir -p $(@D) $(SLICE_BUILD)/picture
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_64X256_LEF)" \
+	DEF_FILE=$< IMAGE_FILE=$@ RESOLUTION=0.6 \
+	$(PICTURE_RUN) flow/common/picture.tcl > $(SLICE_BUILD)/picture/picture.log 2>&1 \
+	  || (tail -20 $(SLICE_BUILD)/picture/picture.log; exit 1)
+
 # floorplan and scan targets of the placed slice
 check-slice: $(SLICE_BUILD)/place.def
 	DEF_FILE=$< TARGETS=flow/acl_slice/layout.targets SETTINGS=flow/acl_slice/config.mk \

@@ -1,7 +1,7 @@
 # Picture of a layout, by the open GUI. Settings: LEF_FILES, DEF_FILE, IMAGE_FILE, and
 # for a congestion map ROUTE_LAYERS and CLOCK_LAYERS (the open router routes the layout
 # globally within them) and HEATMAP (the GUI's short name of the map: Routing, RUDY,
-# Placement, Pin, Power or IRDrop)
+# Placement, Pin, Power or IRDrop); RESOLUTION in um a pixel (0.5 unless given)
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
@@ -21,5 +21,6 @@ if {[info exists ::env(HEATMAP)]} {
   lappend commands [list gui::set_display_controls "Heat Maps/$title" visible true]
   lappend commands [list gui::set_heatmap $::env(HEATMAP) rebuild]
 }
-lappend commands [list save_image -resolution 0.5 $::env(IMAGE_FILE)]
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.5}]
+lappend commands [list save_image -resolution $resolution $::env(IMAGE_FILE)]
 gui::show [join $commands "; "] false
