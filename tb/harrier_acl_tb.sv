@@ -953,6 +953,12 @@ module harrier_acl_tb;
         entry = slice_memory[slice][candidates[random_below(candidates.size())]][bucket];
         key = (key & ~entry[255:128]) | (entry[127:0] & entry[255:128]);
       end
+
+      // The rule's care bits can cover index bits and move the key to another
+      // index word, so the address is put back. The rule then may not hit.
+      for (int j = 0; j < 11; j++) begin
+        key[index_bit[j]] = address[j];
+      end
     end
     return header_for_key(key);
   endfunction
