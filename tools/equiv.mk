@@ -45,15 +45,30 @@ $(EQUIV_SLICE)/in/ref.v: $(EQUIV_SLICE_RTL) designs/acl_slice.json
 	  --findings $(@D)/ref_findings.txt -o $@ $(EQUIV_SLICE_RTL) > $(@D)/ref.log 2>&1 \
 	  || (tail -20 $(@D)/ref.log; exit 1)
 
-equiv-slice: $(EQUIV_SLICE)/in/ref.v $(EQUIV_SLICE)/in/acl_slice.v tools/equiv_slice.job
-	$(call equiv_job,tools/equiv_slice.job,$(EQUIV_SLICE)/slice.job,acl_slice.v,$(EQUIV_SLICE_LIBS))
-	$(EQUIV_RUN) $(EQUIV_SLICE) slice.job
+EQUIV_SLICE_SYNTH ?= build/acl_slice/synth/acl_slice.v
 
-# the same check on a copy with one gate changed must find a difference
-equiv-slice-fault: $(EQUIV_SLICE)/in/ref.v $(EQUIV_SLICE)/in/acl_slice.v tools/equiv_slice.job
+$(EQUIV_SLICE)/in/acl_slice_synth.v: $(EQUIV_SLICE_SYNTH) tools/equiv_remove_ports.sh
+	mkdir -p $(@D)
+	tools/equiv_remove_ports.sh $< $@ scan_out
+
+# The routed slice against the RTL gave no answer within the budget once the tree had
+# copied clock gates, so the proof runs in two steps as at the top: the synthesized
+# netlist against the RTL, then the routed netlist against the synthesized one with the
+# registers paired by name. Both must pass.
+EQUIV_SLICE_INPUTS := $(EQUIV_SLICE)/in/ref.v $(EQUIV_SLICE)/in/acl_slice_synth.v \
+  $(EQUIV_SLICE)/in/acl_slice.v tools/equiv_slice.job tools/equiv_slice_route.job
+
+equiv-slice: $(EQUIV_SLICE_INPUTS)
+	$(call equiv_job,tools/equiv_slice.job,$(EQUIV_SLICE)/slice_synth.job,acl_slice_synth.v,$(EQUIV_SLICE_LIBS))
+	$(call equiv_job,tools/equiv_slice_route.job,$(EQUIV_SLICE)/slice_route.job,acl_slice.v,$(EQUIV_SLICE_LIBS))
+	$(EQUIV_RUN) $(EQUIV_SLICE) slice_synth.job
+	$(EQUIV_RUN) $(EQUIV_SLICE) slice_route.job
+
+# one gate changed in a copy of the routed netlist must fail the second step
+equiv-slice-fault: $(EQUIV_SLICE_INPUTS)
 	tools/equiv_fault.sh $(EQUIV_SLICE)/in/acl_slice.v $(EQUIV_SLICE)/in/acl_slice_fault.v
-	$(call equiv_job,tools/equiv_slice.job,$(EQUIV_SLICE)/slice_fault.job,acl_slice_fault.v,$(EQUIV_SLICE_LIBS))
-	$(EQUIV_RUN) $(EQUIV_SLICE) slice_fault.job 1
+	$(call equiv_job,tools/equiv_slice_route.job,$(EQUIV_SLICE)/slice_route_fault.job,acl_slice_fault.v,$(EQUIV_SLICE_LIBS))
+	$(EQUIV_RUN) $(EQUIV_SLICE) slice_route_fault.job 1
 
 # ---------------------------------------------------------------- top
 
