@@ -4,7 +4,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff_runs
 
-.PHONY: model-test cases cases-check bench-slice bench-top mutants-slice mutants-top ci
+.PHONY: model-test cases cases-check bench-slice bench-top mutants-slice mutants-top \
+  coverage-slice coverage-top ci
 
 model-test:
 	$(PYTHON) model/test_acl_model.py
@@ -27,6 +28,13 @@ mutants-slice:
 
 mutants-top:
 	$(SIGNOFF) run signoff/harrier_acl.toml --only mutants --out $(SIGNOFF_OUT)/harrier_acl_mutants
+
+# line and branch coverage of the full bench, at each level
+coverage-slice:
+	$(SIGNOFF) run signoff/acl_slice.toml --only coverage --out $(SIGNOFF_OUT)/acl_slice_coverage
+
+coverage-top:
+	$(SIGNOFF) run signoff/harrier_acl.toml --only coverage --out $(SIGNOFF_OUT)/harrier_acl_coverage
 
 # everything that continuous integration runs, in order, with a closing count
 ci:

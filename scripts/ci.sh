@@ -33,6 +33,8 @@ signoff_lane() {
   step bench-top make bench-top
   step mutants-slice make mutants-slice
   step mutants-top make mutants-top
+  step coverage-slice make coverage-slice
+  step coverage-top make coverage-top
   after place-slice
   step early-slice make early-slice
   after place-top
