@@ -95,3 +95,37 @@ This run wrote the slice's first rows to ``runs/signoff.csv``. The skew of
 67.8 ps is over the 50 ps that the plan gives a slice, though within the
 specification's 120 ps in all. Not checked here: the views against the routed
 database at the top.
+
+Third full run
+--------------
+
+The slice was rebuilt from a clean build folder on a new machine, with the same
+sources as the second run, and ``signoff run signoff/acl_slice.toml -j 4
+--record`` took 61 minutes. The layout came out the same (routed WNS +10.4 ps
+in the flow's report, 57,066 cells, no router violations), and every layout
+and timing figure of sign-off repeated the second run's to the last digit
+(setup +19.0 ps, hold +7.4 ps, port skew 23.9 ps, latency 320.8 ps, skew
+67.8 ps, drop 0.83%). The verdict was FAIL, with 25 checks passed:
+
+.. code-block:: text
+
+   FAIL  gatesim      22 of 24 items passed, 2059 s
+     fail synth/test=chains: fails from seed2, ones: BENCH FAIL: 1 errors, after: 33380.928 ns (cycle 46752) ERROR a key with a chain of 3 held hdr_ready low for 0 cycles
+     fail final/test=chains: fails from seed2, ones: (the same)
+   OPEN  mutants      1 of 2 items passed, 3524 s
+     fail all: 73.333 % (at least 85), 22 of 30 caught (2 others proved equivalent)
+   PASS  coverage     3 of 3 items passed (lines 222 of 222, branches 51 of 51)
+   SIGNOFF FAIL acl_slice (not signed off): 25 passed; failed: gatesim; open: mutants
+
+The gate-level miss was the testbench's. The RTL bench fails the same way when
+its registers start at all ones or from Verilator's seed 2, and passes from
+zeros, which is why the bench check passed. The chain test aims a key at a
+rule in one of its buckets by copying the rule's care bits into the key, and
+those bits can cover index bits, so the key went to index word 1053 while the
+bench counted the chain of word 1055. The bench now puts the index bits back
+after aiming. All ten single-seed runs then passed from all ones, seeds 2 and
+3 and zeros. The gate-level check has not been run again since.
+
+The mutant figure (73.3%) is lower than the second run's 76.7%, and the bench
+was reworked between the two runs. The survivors are listed in the run's
+``mutants/mutants.csv``.
