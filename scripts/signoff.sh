@@ -30,7 +30,7 @@ step signoff-slice signoff run signoff/acl_slice.toml -j "$jobs" --out build/sig
 step signoff-top signoff run signoff/harrier_acl.toml -j "$jobs" --out build/signoff/harrier_acl
 
 # the project's own checks
-step targets make targets
+step targets make -k targets
 step scan-shift-slice make scan-shift-slice
 step scan-shift-top make scan-shift-top
 step fourstate make fourstate
