@@ -2709,17 +2709,12 @@ module harrier_acl_tb;
     stop_keys();
   endtask
 
-  task automatic test_slice_access();
-    int slice;
-    int address [0:63];
+  // Each SRAM of a slice gets a word of mostly ones and is read back. The word at an
+  // address one bit away is read too. A stuck address bit makes one of these reads
+  // return the new word, because the write and the reads then meet at one address.
+  task automatic sram_read_back(input int slice);
     int srams [$];
-
-    standard_setup(24, 3, 4, 0, 16);
-    source_load = 100;
-    source_mode = SOURCE_RANDOM;
-
-    // every SRAM of one slice, written and read back under traffic at one key a cycle
-    slice = random_below(4);
+    int address;
     for (int sram = 0; sram < entries; sram++) begin
       srams.push_back(sram);
     end
@@ -2727,24 +2722,181 @@ module harrier_acl_tb;
       srams.push_back(META_SRAM + m);
     end
     foreach (srams[k]) begin
-      address[srams[k]] = random_below(64);
-      slice_write(slice, srams[k], address[srams[k]], random256());
+      address = random_below(64);
+      slice_write(slice, srams[k], address, ~(random256() & random256() & random256()));
+      slice_read(slice, srams[k], address);
+      slice_read(slice, srams[k], address ^ (1 << (srams[k] % 6)));
+      if (srams[k] >= META_SRAM) begin
+        slice_read(slice, srams[k], address ^ (8 << (srams[k] % 3)));
+      end
     end
-    foreach (srams[k]) begin
-      slice_read(slice, srams[k], address[srams[k]]);
+  endtask
+
+  function automatic void push_key(bit [127:0] key);
+    header_queue.push_back(header_for_key(key));
+  endfunction
+
+  // a metadata word with all sixteen fields valid at one priority, unused bits set
+  function automatic bit [255:0] level_meta(int priority_value);
+    bit [255:0] word;
+    for (int j = 0; j < 16; j++) begin
+      word[16*j +: 16] = {3'b101, 1'b1, 12'(priority_value)};
+    end
+    return word;
+  endfunction
+
+  // Every entry of bucket 0 matches value on all key bits but loose_bit and is valid at
+  // priority base, so a key one bit off value misses. Then each entry in turn is raised
+  // to base + 1 and wins. A rival in the neighbouring slice sits level with it or one
+  // below for the key value, and one above or level for the key with loose_bit
+  // flipped, so every priority bit of the winner decides a result. Last, the valid
+  // bits are cleared from entry 0 up, and each entry wins a tie in turn.
+  task automatic compare_sweep(input int slice, input bit [127:0] value, input int base, input int loose_bit);
+    bit [127:0] loose;
+    bit [127:0] mask;
+    bit [255:0] meta [0:3];
+    bit [255:0] word;
+    int rival;
+    int rival_low;
+    int m;
+
+    loose = 128'(1) << loose_bit;
+    mask = ~loose;
+    rival = slice ^ 1;
+    rival_low = (slice < rival) ? base + 1 : base;
+
+    for (int e = 0; e < entries; e++) begin
+      slice_write(slice, e, 0, {mask, value & mask});
+    end
+    for (m = 0; m < meta_srams; m++) begin
+      meta[m] = level_meta(base);
+      slice_write(slice, META_SRAM + m, 0, meta[m]);
+    end
+    push_key(value);
+    for (int k = 0; k < 8 * key_bytes; k++) begin
+      push_key(value ^ (128'(1) << k));
+    end
+    wait_keys_offered();
+
+    // rival entry 0 matches every key, entry 1 only keys with loose_bit flipped
+    slice_write(rival, 0, 0, '0);
+    slice_write(rival, 1, 0, {loose, ~value & loose});
+    word = '0;
+    word[15:0] = {4'b0001, 12'(rival_low)};
+    word[31:16] = {4'b0001, 12'(rival_low + 1)};
+    slice_write(rival, META_SRAM, 0, word);
+
+    // each entry on top in turn
+    for (int w = 0; w < entries; w++) begin
+      m = w / 16;
+      meta[m][16*(w%16) +: 12] = 12'(base + 1);
+      slice_write(slice, META_SRAM + m, 0, meta[m]);
+      meta[m][16*(w%16) +: 12] = 12'(base);
+      push_key(value);
+      push_key(value ^ loose);
+      wait_keys_offered();
+      if (w % 16 == 15 || w == entries - 1) begin
+        slice_write(slice, META_SRAM + m, 0, meta[m]);
+      end
+    end
+    slice_write(rival, META_SRAM, 0, '0);
+
+    // ties, won by the lowest valid entry
+    for (int i = 0; i < entries; i++) begin
+      push_key(value);
+      wait_keys_offered();
+      meta[i/16][16*(i%16) + 12] = 1'b0;
+      slice_write(slice, META_SRAM + i / 16, 0, meta[i/16]);
+    end
+    push_key(value);
+    wait_keys_offered();
+  endtask
+
+  // Each entry of bucket 63 matches on one key bit of its own, so a key picks the
+  // entries that hit. Every entry alone and every pair of entries are looked up with
+  // all priorities level, where the lower entry wins, and again with priorities rising
+  // with the entry number, where the higher one wins.
+  task automatic pair_sweep(input int slice);
+    int address;
+    int positions [$];
+    bit polarity [0:63];
+    bit [127:0] base_key;
+    bit [127:0] key;
+    bit [255:0] word;
+    int position;
+    int level;
+
+    address = random_below(2048);
+    base_key = random128();
+    for (int j = 0; j < 11; j++) begin
+      base_key[index_bit[j]] = address[j];
+    end
+    while (positions.size() < entries) begin
+      position = random_below(128);
+      if (!index_key_bit(position) && !listed(position, positions)) begin
+        positions.push_back(position);
+      end
+    end
+    foreach (positions[e]) begin
+      polarity[e] = chance(50);
+      base_key[positions[e]] = ~polarity[e];
     end
 
-    // one entry and one metadata SRAM of the other slices, at the highest address
-    for (int other = 0; other < slices; other++) begin
-      if (other != slice) begin
-        slice_write(other, entries - 1, 63, random256());
-        slice_write(other, META_SRAM + meta_srams - 1, 63, random256());
-        slice_read(other, entries - 1, 63);
-        slice_read(other, META_SRAM + meta_srams - 1, 63);
+    index_write(address, 32'(63) << (8 * slice));
+    for (int e = 0; e < entries; e++) begin
+      slice_write(slice, e, 63, {128'(1) << positions[e], 128'(polarity[e]) << positions[e]});
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      level = random_below(4096);
+      for (int m = 0; m < meta_srams; m++) begin
+        word = level_meta(level);
+        if (round == 1) begin
+          for (int j = 0; j < 16; j++) begin
+            word[16*j +: 12] = 12'(85 * (16 * m + j) + random_below(85));
+          end
+        end
+        slice_write(slice, META_SRAM + m, 63, word);
       end
+      for (int i = 0; i < entries; i++) begin
+        key = base_key;
+        key[positions[i]] = polarity[i];
+        push_key(key);
+        for (int j = i + 1; j < entries; j++) begin
+          key = base_key;
+          key[positions[i]] = polarity[i];
+          key[positions[j]] = polarity[j];
+          push_key(key);
+        end
+      end
+      wait_keys_offered();
+    end
+
+    for (int m = 0; m < meta_srams; m++) begin
+      slice_write(slice, META_SRAM + m, 63, '0);
+    end
+    index_write(address, 32'h0);
+  endtask
+
+  task automatic test_slice_access();
+    int slice;
+    bit [127:0] value;
+
+    standard_setup(24, 3, 4, 0, 16);
+    source_load = 100;
+    source_mode = SOURCE_RANDOM;
+
+    // Every SRAM of every slice. Slice 0 has a key at every edge and the AXI responses
+    // held back at random, the others a load of 85%, which leaves free slots sooner.
+    axi_backpressure = 1'b1;
+    for (int s = 0; s < slices; s++) begin
+      sram_read_back(s);
+      axi_backpressure = 1'b0;
+      source_load = 85;
     end
 
     // SRAM numbers and addresses that do not exist
+    slice = random_below(4);
     stage_data(random256());
     reg_write(REG_CMD, command_word(OP_WRITE, TABLE_SLICE, slice, entries, 3));
     reg_write(REG_CMD, command_word(OP_WRITE, TABLE_SLICE, slice, META_SRAM - 1, 3));
@@ -2755,7 +2907,18 @@ module harrier_acl_tb;
     reg_write(REG_CMD, command_word(OP_WRITE, TABLE_ACTION, 0, action_tables, 3));
     reg_write(REG_CMD, command_word(OP_WRITE, 3, 0, 0, 3));
     reg_write(REG_CMD, 32'h3);
-    slice_read(slice, 0, address[0]);
+    slice_read(slice, 0, 3);
+    stop_keys();
+
+    // comparators and priority tree of every slice, on cleared tables
+    init_tables();
+    source_mode = SOURCE_QUEUE;
+    value = random128();
+    for (int s = 0; s < slices; s++) begin
+      compare_sweep(s, value, 12'hAA9, random_below(128));
+      compare_sweep(s, ~value, 12'h554, random_below(128));
+      pair_sweep(s);
+    end
     stop_keys();
   endtask
 
@@ -3609,9 +3772,10 @@ module harrier_acl_tb;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
-      "workload", "chains", "updates", "ecc", "slice_access", "reset_clk", "reset_axi", "reset_both", "init": begin
+      "workload", "chains", "updates", "ecc", "reset_clk", "reset_axi", "reset_both", "init": begin
         watchdog_limit = 200000;
       end
+      "slice_access": watchdog_limit = 1000000;
       "cases": watchdog_limit = 400000;
       "xprop": watchdog_limit = 100000;
       default: finish_fail($sformatf("unknown test '%s'", test_name));
