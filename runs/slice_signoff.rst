@@ -129,3 +129,21 @@ after aiming. All ten single-seed runs then passed from all ones, seeds 2 and
 The mutant figure (73.3%) is lower than the second run's 76.7%, and the bench
 was reworked between the two runs. The survivors are listed in the run's
 ``mutants/mutants.csv``.
+
+Bench, gate-level runs and mutants again
+----------------------------------------
+
+With the bench's fix and its new slice read-back and priority sweeps,
+``signoff run signoff/acl_slice.toml --only gatesim,bench,mutants -j 3`` passed
+all three on the same routed slice:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 110 s
+   PASS  gatesim      24 of 24 items passed, 762 s
+   PASS  mutants      2 of 2 items passed, 1054 s
+     all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+     control: 80 % (at least 70), 16 of 20 caught (2 others proved equivalent, 4 set aside)
+
+Every check of the slice has now passed on this layout, though not yet in one
+run.
