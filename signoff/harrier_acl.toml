@@ -44,6 +44,29 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the AXI4-Lite slave answers only OKAY or SLVERR, whose low bit is 0"
 
+# Registers are whole 32-bit words, so the byte offset and the write strobes are not read
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb"]
+reason = "the interface specification ignores address bits [1:0] and s_axi_wstrb: every access is a full 32-bit word"
+
+# Scan inputs are static in functional mode. The slices' chain inputs reach the slice
+# pins, whose views don't show the scan muxes behind them, so the check takes them for
+# crossings.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "the tester holds scan_in while scan_en is low, and the testbench checks that scan_en stays low in every functional run"
+
+# The merge's register arrays come out of synthesis under names that the rtl check cannot
+# pair with the RTL's (u_merge.addr[10][0] in the netlist, u_merge.kind[22] in the RTL).
+# The equivalence check of the top proves the synthesized netlist equal to the RTL with
+# its registers free, and the routed netlist equal to it register by register.
+[[retimed]]
+registers = ["u_merge.*"]
+reason = "synthesis renames and regroups the merge's register arrays; the top's equivalence check proves the netlist equal to the RTL"
+
 # both resets are outside pins, synchronized in both clock domains by acl_sync
 [[crossing]]
 scheme = "synchroniser"

@@ -176,6 +176,7 @@ set columns [dict get [bus_columns $block [llength $inputs]] bits]
 # rank the one for the wire over the slice, up to 0.97 um wide, in two.
 set lanes 3
 set long_nets {}
+set rank_flops {}
 set bit 0
 foreach input $inputs output $outputs x $columns {
   set lane [expr {$bit % $lanes}]
@@ -198,6 +199,7 @@ foreach input $inputs output $outputs x $columns {
   put $strip_cell [lindex $south_strip [expr {$bit % 2}]] $x
   put $flop [lindex $south_rank $lane] $x
   slvt_flop $flop
+  lappend rank_flops $flop
   lappend long_nets $wire
 
   # between the ranks: one driver next to the south flop for the wire across the spine
@@ -238,9 +240,72 @@ foreach input $inputs output $outputs x $columns {
   put $strip_cell [lindex $north_strip [expr {$bit % 2}]] $x
   put $flop [lindex $north_rank $lane] $x
   slvt_flop $flop
+  lappend rank_flops $flop
   lappend long_nets $wire
   incr bit
 }
+
+# Strip buffers stay on their columns
+# Left to the legalizer, strip buffers moved up to 1.2 um, and a wire whose ends stand
+# off its column took the M7 group of a neighbour, next to another bus wire. Here the
+# strip buffers of each row are swept from west to east, each pushed east by whole sites
+# off a tap, an end cap or the cell before it, and then fixed. The rank rows stay free for
+# the legalizer until the clock tree: fixed there, they walled off the slices' pin edges,
+# and the legalizer put repair buffers of slice pins into the strips.
+set site [expr {round(0.054 * $dbu)}]
+proc padded {inst} {
+  set signals 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    incr signals [expr {[$mterm getSigType] in {SIGNAL CLOCK}}]
+  }
+  expr {$signals >= 5 || [regexp {^(SDF|ICG)} [[$inst getMaster] getName]]}
+}
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED} && [[$inst getMaster] getType] ne "BLOCK"} {
+    set box [$inst getBBox]
+    dict lappend fixed_cells [$box yMin] [list [$box xMin] [$box xMax] [padded $inst]]
+  }
+}
+set bus_rows {}
+foreach inst [$block getInsts] {
+  if {[regexp {^bus_(in|out)_buffer_} [$inst getName]]} {
+    dict lappend bus_rows [[$inst getBBox] yMin] [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set moved 0
+set most 0
+set count 0
+dict for {y cells} $bus_rows {
+  set obstacles [expr {[dict exists $fixed_cells $y] ? [dict get $fixed_cells $y] : {}}]
+  set obstacles [lsort -integer -index 0 $obstacles]
+  set end -1000000
+  set end_pad 0
+  foreach item [lsort -integer -index 0 $cells] {
+    lassign $item x inst
+    set width [expr {[[$inst getBBox] xMax] - [[$inst getBBox] xMin]}]
+    set pad [padded $inst]
+    set left [expr {max($x, $end + ($end_pad + $pad) * $site)}]
+    foreach obstacle $obstacles {
+      lassign $obstacle x1 x2 obstacle_pad
+      set gap [expr {($pad + $obstacle_pad) * $site}]
+      if {$left < $x2 + $gap && $left + $width + $gap > $x1} {
+        set left [expr {$x2 + $gap}]
+      }
+    }
+    if {$left != $x} {
+      $inst setLocation $left $y
+      incr moved
+      set most [expr {max($most, $left - $x)}]
+    }
+    set end [expr {$left + $width}]
+    set end_pad $pad
+    $inst setPlacementStatus FIRM
+    incr count
+  }
+}
+utl::info FLW 954 [format "bus: %d strip buffers fixed on their columns, %d of them pushed east by up to %.3f um" \
+  $count $moved [expr {double($most) / $dbu}]]
 
 foreach net $long_nets {
   $net setDoNotTouch 1

@@ -58,7 +58,11 @@ foreach inst $ranks {
       $term disconnect
       $term connect $scan_net
     }
-    $buffer setLocation {*}[$inst getLocation]
+    # The rank rows are full of fixed bus cells, and from there the legalizer took some
+    # buffers 350 um away into a strip, so each one starts six rows inside the spine.
+    lassign [$inst getLocation] x y
+    set inward [expr {$y < [[$block getDieArea] yMax] / 2 ? 6 : -6}]
+    $buffer setLocation $x [expr {$y + $inward * [[[lindex [$block getRows] 0] getSite] getHeight]}]
     $buffer setPlacementStatus PLACED
     incr buffered
   }

@@ -98,11 +98,12 @@ export MAX_ROUTING_LAYER = M7
 
 # Clock tree: LVT buffers only, no inverters and skew bounded, or the tree builder spends
 # it on timing. The tree is built for the spine's registers alone, with the SRAMs hung on
-# it afterwards. The slice clock pins then get a tree of their own from the port, and the
-# register tree is delayed behind it until the spine's registers meet the slices' mean
-# register arrival. That lies TOP_SLICE_INSERTION behind the slice pin, 382 ps in the
-# slice's routed report at SS with the 5% late derate, which the hook's arrivals carry
-# too. aclk's root is
+# it afterwards. The slice clock pins then get an H of SLVT inverters of their own from
+# the port, and the register tree is delayed behind it until the spine's registers meet
+# the slices' mean register arrival. That lies TOP_SLICE_INSERTION behind the slice pin,
+# 346 ps in the slice's routed report at SS with the 5% late derate, which the hook's
+# arrivals carry too. The slices' latest registers sit 399 ps behind the pin, so the pins
+# must be clocked within about 250 ps for the insertion limit of 650 ps. aclk's root is
 # delayed to the clk arrival at the bridge registers (u_ctrl.u_regs, on the clk side of
 # the AXI4-Lite toggles). The product rule gives the trunks double spacing afterwards,
 # and the hook reads the constraints again before timing repair.
@@ -113,9 +114,11 @@ export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(SDC_FILE)
-export TOP_SLICE_INSERTION = 382
+export TOP_SLICE_INSERTION = 346
+export TOP_SLICE_TREE_CELL = INVx13_ASAP7_75t_SL
+export TOP_SLICE_TREE_STEP = 110
 export TOP_BRIDGE_REGISTERS = u_ctrl.u_regs.*
-export TOP_CLOCK_DELAY_CELL = HB4xp67_ASAP7_75t_L
+export TOP_CLOCK_DELAY_CELLS = HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L
 
 # Repair at both corners, with margins for the step from estimated to extracted wires
 export SETUP_SLACK_MARGIN = 10
@@ -124,13 +127,19 @@ export HOLD_SLACK_MARGIN = 10
 # Global route: non-leaf clock nets on M5 to M7 (the product rule), leaf nets with the
 # signals
 export MIN_CLK_ROUTING_LAYER = M5
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/stage_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
+
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_post.tcl
 
 # Detailed route and finish. ASAP7 has no antenna or metal fill rules, so fill is the
 # platform's filler and decap cells in every gap. The flow's drop analysis needs
 # resistance on M8 and M9, which the hook before the final report gives them.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
+
+# Timing ECO on the routed database, on extracted wires, with small margins for the
+# nets that it routes again
+export TOP_ECO_SETUP_MARGIN = 5
+export TOP_ECO_HOLD_MARGIN = 5
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_post.tcl
 
 # reports

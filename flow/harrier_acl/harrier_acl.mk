@@ -1,7 +1,7 @@
 # harrier_acl build, included by the Makefile after the tool and kit variables
 
 .PHONY: synth-top floorplan-top place-top check-top early-top slice-tt-view cts-top grt-top \
-  route-top gds-top views-top
+  route-top eco-top gds-top views-top
 
 TOP_BUILD := build/harrier_acl
 TOP_RTL ?= rtl/acl_pkg.sv rtl/acl_sram_2048x39.sv rtl/acl_clock_gate.sv rtl/acl_sync.sv \
@@ -11,7 +11,8 @@ TOP_NETLIST := $(TOP_BUILD)/synth/harrier_acl.v
 TOP_RESULTS := $(CURDIR)/$(TOP_BUILD)/orfs/results/asap7/harrier_acl/base
 # the hooks of the stages after placement rebuild only from their own stage
 TOP_LATE_HOOKS := flow/harrier_acl/cts_pre.tcl flow/harrier_acl/cts_post.tcl \
-  flow/harrier_acl/grt_post.tcl flow/harrier_acl/final_post.tcl
+  flow/harrier_acl/grt_pre.tcl flow/harrier_acl/grt_post.tcl flow/harrier_acl/eco.tcl \
+  flow/harrier_acl/final_post.tcl
 TOP_FLOW_FILES := flow/harrier_acl/config.mk \
   $(filter-out $(TOP_LATE_HOOKS),$(wildcard flow/harrier_acl/*.tcl)) $(wildcard flow/common/*.tcl)
 
@@ -121,6 +122,7 @@ $(TOP_SLICE_LIB_TT): $(TOP_SLICE_DB) $(TOP_SLICE_SPEF) flow/common/abstract.tcl 
 
 # Clock tree, with timing repair at both corners in the tree's hook
 TOP_LOGS := $(CURDIR)/$(TOP_BUILD)/orfs/logs/asap7/harrier_acl/base
+TOP_REPORTS := $(CURDIR)/$(TOP_BUILD)/orfs/reports/asap7/harrier_acl/base
 TOP_LIBS_FF = $(call kit_libs,FF,$(KIT_VTS)) $(KIT_SRAM_2048X39_LIB) $(abspath $(TOP_SLICE_LIB_FF))
 
 cts-top: $(TOP_BUILD)/cts.def
@@ -132,31 +134,43 @@ $(TOP_BUILD)/cts.def: $(TOP_BUILD)/place.def flow/harrier_acl/cts_pre.tcl flow/h
 	cat $(TOP_BUILD)/cts_figures.txt
 
 # Global route, its figures and a picture of the congestion. The router draws no
-# picture, so the open router routes the same placement again for it.
+# picture, and the open router's own global route for one did not end within an hour,
+# so the picture is drawn from the router's report of its over-used gcells.
 grt-top: $(TOP_BUILD)/grt.def $(TOP_BUILD)/grt_congestion.png
 
-$(TOP_BUILD)/grt.def: $(TOP_BUILD)/cts.def flow/harrier_acl/grt_post.tcl
+$(TOP_BUILD)/grt.def: $(TOP_BUILD)/cts.def flow/harrier_acl/grt_pre.tcl flow/harrier_acl/grt_post.tcl
 	$(TOP_ORFS) do-5_1_grt
 	DB_FILE=$(TOP_RESULTS)/5_1_grt.odb DEF_FILE=$@ $(PNR_RUN) flow/common/write_def.tcl
 	grep -E "^stage|GRT-(0096|0101|0102|0103|0111)|[Oo]verflow" $(TOP_LOGS)/5_1_grt.log \
 	  > $(TOP_BUILD)/grt_figures.txt
 	cat $(TOP_BUILD)/grt_figures.txt
 
-$(TOP_BUILD)/grt_congestion.png: $(TOP_BUILD)/grt.def flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_LEFS)" \
-	DEF_FILE=$< IMAGE_FILE=$@ ROUTE_LAYERS=M2-M7 CLOCK_LAYERS=M5-M7 HEATMAP=Routing \
-	$(PICTURE_RUN) flow/common/picture.tcl > $(TOP_BUILD)/grt_congestion.log 2>&1 \
-	  || (tail -20 $(TOP_BUILD)/grt_congestion.log; exit 1)
+$(TOP_BUILD)/grt_congestion.png: $(TOP_BUILD)/grt.def flow/harrier_acl/congestion_map.py
+	$(PYTHON) flow/harrier_acl/congestion_map.py $(TOP_REPORTS)/congestion.rpt $< $@ \
+	  $(KIT_SRAM_2048X39_LEF) $(TOP_SLICE_LEF)
 
-# Detailed route, fill and the final database, DEF, netlist and parasitics
+# Detailed route and fill, then the timing ECO on the routed database and the final
+# database, DEF, netlist and parasitics. The routed database is kept as
+# 5_route_routed.odb, so that the ECO always starts from it.
 route-top: $(TOP_BUILD)/final.def
+eco-top: $(TOP_BUILD)/final.def
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/grt.def flow/harrier_acl/final_post.tcl
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
-	cp $(TOP_RESULTS)/6_final.def $@
-	grep -E "^stage|DRT-0199|Number of violations" $(TOP_LOGS)/5_2_route.log $(TOP_LOGS)/6_report.log \
-	  > $(TOP_BUILD)/route_figures.txt
+$(TOP_BUILD)/route.def: $(TOP_BUILD)/grt.def
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
+	DB_FILE=$(TOP_RESULTS)/5_route.odb DEF_FILE=$@ $(PNR_RUN) flow/common/write_def.tcl
+	grep -E "DRT-0199|Number of violations" $(TOP_LOGS)/5_2_route.log > $(TOP_BUILD)/route_figures.txt
 	cat $(TOP_BUILD)/route_figures.txt
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/route.def flow/harrier_acl/eco.tcl flow/harrier_acl/final_post.tcl
+	cp $(TOP_RESULTS)/5_route_routed.odb $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/harrier_acl/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep -q FLW-0981 $(TOP_LOGS)/5_4_eco.log
+	$(TOP_ORFS) do-finish
+	cp $(TOP_RESULTS)/6_final.def $@
+	grep -E "^stage|DRT-0199|Number of violations" $(TOP_LOGS)/5_4_eco.log $(TOP_LOGS)/6_report.log \
+	  > $(TOP_BUILD)/eco_figures.txt
+	cat $(TOP_BUILD)/eco_figures.txt
 
 # GDS, merged by KLayout in the stock flow with the slice's GDS
 gds-top: $(TOP_BUILD)/final.gds

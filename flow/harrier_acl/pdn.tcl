@@ -26,7 +26,10 @@ set m7_spacing [expr {$unit / 2 * $group_pitch - $m7_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The edge pins are 0.4 um long on M4. With the first M5 strap at 0.3 um, the vias from
+# the rails put M4 pads right at their inner ends (end-of-line markers against VDD), so
+# the straps start 1.5 um in.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
   -offset [dict get $bus vdd] -starts_with POWER

@@ -34,6 +34,46 @@ foreach input $inputs output $outputs x [dict get $bus bits] {
 utl::info FLW 944 [format "bus: %d bits on M7 from x %.3f to %.3f um" [llength $inputs] \
   [lindex [dict get $bus bits] 0] [lindex [dict get $bus bits] end]]
 
+# Bus columns over the slices
+# Left to itself, the router ran many bus wires on a free track next to another bus wire
+# or a strap, which gave a third of them 62 to 70 fF against about 40 fF on their own
+# columns. Over the slices every other M7 track within the bus is blocked but the column
+# and the free track west of it, so each wire keeps to its own group, three tracks from
+# any other. With the column alone, global route took every column for full and stopped
+# (GRT-0116). The blocks are track-wide, like the product rule's, and global route counts
+# M7 at its full capacity (grt_pre.tcl).
+set tech [[ord::get_db] getTech]
+set m7 [$tech findLayer M7]
+set dbu [$tech getDbUnitsPerMicron]
+set half [expr {[$m7 getWidth] / 2}]
+set track_pitch [expr {round([dict get $bus group_pitch] * $dbu / 4)}]
+set columns {}
+foreach x [dict get $bus bits] {
+  dict set columns [expr {round($x * $dbu)}] 1
+  dict set columns [expr {round($x * $dbu) - $track_pitch}] 1
+}
+set strap_pitch [expr {round([dict get $bus unit] * [dict get $bus group_pitch] * $dbu)}]
+set vdd [expr {round([dict get $bus vdd] * $dbu)}]
+set low [expr {round([lindex [dict get $bus bits] 0] * $dbu) - 4 * $strap_pitch}]
+set high [expr {round([lindex [dict get $bus bits] end] * $dbu) + 4 * $strap_pitch}]
+set spans [list [list $strip [expr {$strip + $slice_height}]] \
+  [list [expr {$die_height - $strip - $slice_height}] [expr {$die_height - $strip}]]]
+set blocked 0
+set index 0
+foreach x [[$block findTrackGrid $m7] getGridX] {
+  set strap [expr {($x - $vdd) % ($strap_pitch / 2) == 0}]
+  if {$x >= $low && $x <= $high && $index % 4 != 2 && !$strap && ![dict exists $columns $x]} {
+    foreach span $spans {
+      lassign $span y1 y2
+      odb::dbObstruction_create $block $m7 [expr {$x - $half}] [expr {round($y1 * $dbu)}] \
+        [expr {$x + $half}] [expr {round($y2 * $dbu)}]
+    }
+    incr blocked
+  }
+  incr index
+}
+utl::info FLW 965 "bus: $blocked M7 tracks blocked over the slices beside the bus columns"
+
 # Edge pins on M4, three tracks apart (0.144 um), placed in order from a start point
 proc edge_pins {names side x y step} {
   foreach name $names {
