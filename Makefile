@@ -176,12 +176,19 @@ PICTURES := doc/images/acl_slice.png doc/images/harrier_acl.png
 .PHONY: pictures
 pictures: $(PICTURES)
 
-doc/images/acl_slice.png: $(SLICE_BUILD)/final.def flow/common/picture.tcl
+doc/images/acl_slice.png: $(SLICE_BUILD)/final.def scripts/layout_picture.tcl
 	mkdir -p $(@D) $(SLICE_BUILD)/picture
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_64X256_LEF)" \
-	DEF_FILE=$< IMAGE_FILE=$@ RESOLUTION=0.6 \
-	$(PICTURE_RUN) flow/common/picture.tcl > $(SLICE_BUILD)/picture/picture.log 2>&1 \
+	DEF_FILE=$< IMAGE_FILE=$@ RESOLUTION=0.6 HIDDEN_LAYERS="M7 M8 M9" \
+	$(PICTURE_RUN) scripts/layout_picture.tcl > $(SLICE_BUILD)/picture/picture.log 2>&1 \
 	  || (tail -20 $(SLICE_BUILD)/picture/picture.log; exit 1)
+
+doc/images/harrier_acl.png: $(TOP_BUILD)/final.def scripts/layout_picture.tcl
+	mkdir -p $(@D) $(TOP_BUILD)/picture
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_LEFS)" \
+	DEF_FILE=$< IMAGE_FILE=$@ RESOLUTION=1.2 HIDDEN_LAYERS="M6 M7 M8 M9" \
+	$(PICTURE_RUN) scripts/layout_picture.tcl > $(TOP_BUILD)/picture/picture.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/picture/picture.log; exit 1)
 
 # floorplan and scan targets of the placed slice
 check-slice: $(SLICE_BUILD)/place.def
