@@ -523,5 +523,16 @@ the design does not follow.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. At the freeze the outlines of both levels join the
-sign-off limits, and CI collects coverage from then on.
+The RTL is frozen at commit e3d9f5a, the last change to rtl/ and models/.
+Both levels were routed from it on this machine, with the results in runs/
+(runs/slice_signoff.rst and runs/top_second_round.rst). Any later change to the
+RTL needs a reason from a report, a review finding or a failing test, named in
+its commit. CI collects line and branch coverage at both levels from the
+freeze on.
+
+At 56% the slice's outline came to 401.7 x 340.7 um (1.179:1), and global
+routing kept 13 tracks of overflow at the SRAM pins (runs/slice_global_route.rst).
+The slice is therefore sized for 54%, which gives 409.2 x 347.0 um (1.179:1)
+and 52.6% once routed, with 32 um logic channels. The top's outline follows
+from four such slices and the spine, 828.7 x 914.2 um (1.103:1). These are the
+outlines that join the sign-off limits at the freeze.
