@@ -497,7 +497,7 @@ Counts and choice of ENTRIES
 
 The counts below are at 40 entries. The first rows come from the first
 synthesis and placement of each level, the later ones from the second rounds
-whose records are in runs/ (runs/slice_rows.txt and runs/top_rows.txt). The
+whose records are in runs/ (the table in runs/runs.txt). The
 block counts four slices and the top, without taps.
 
 =========================  ==========  ==========  ==========

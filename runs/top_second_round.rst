@@ -5,7 +5,7 @@ This round builds ``harrier_acl`` on the routed slice's views (``build/acl_slice
 slice 409.212 x 346.950 um, die 828.684 x 914.220 um) through detailed routing, a timing
 ECO on the routed database, the GDS and the hand-off views. From floorplan to the final
 database a run takes about five minutes on 8 threads. The build run is the row marked
-"build" in ``runs/top_rows.txt``. Its sign-off figures come from
+"build" in ``runs/runs.txt``. Its sign-off figures come from
 ``signoff run signoff/harrier_acl.toml --only slack,electrical -j 4 --out
 build/signoff_runs/p_slack`` and ``--only structure,crossings,rtl,equiv -j 4 --out
 build/signoff_runs/p_logic``, its insertion and skew from ``make targets-flat``.

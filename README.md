@@ -102,4 +102,4 @@ with the stock OpenROAD-flow-scripts flow and the ASAP7 platform it ships.
 - [doc/integration.rst](doc/integration.rst): clocks, resets, pins, scan and abstracts
 - [doc/design_review.rst](doc/design_review.rst): the design review's findings and their tests
 - [tb/README.rst](tb/README.rst): the testbench, its runs and what it does not cover
-- [runs/](runs/): the table of runs and a record of each run that decided something
+- [runs/](runs/): the table of runs (runs/runs.txt) and a record of each run that decided something
