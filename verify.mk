@@ -46,7 +46,8 @@ ci:
 signoff:
 	bash scripts/signoff.sh
 
-# negative slack or router violations of the routed levels that signoff/pending does not list
+# negative slack or router violations of the routed levels that signoff/pending does not
+# list; the top is judged on its router log of the ECO stage, its last routing
 SLICE_FLOW_LOGS := build/acl_slice/orfs/logs/asap7/acl_slice/base
 TOP_FLOW_LOGS := build/harrier_acl/orfs/logs/asap7/harrier_acl/base
 
@@ -54,7 +55,7 @@ TOP_FLOW_LOGS := build/harrier_acl/orfs/logs/asap7/harrier_acl/base
 flow-gate:
 	$(PYTHON) scripts/flow_gate.py \
 	  --level acl_slice $(SLICE_FLOW_LOGS)/6_report.log $(SLICE_FLOW_LOGS)/5_2_route.log \
-	  --level harrier_acl $(TOP_FLOW_LOGS)/6_report.log $(TOP_FLOW_LOGS)/5_2_route.log
+	  --level harrier_acl $(TOP_FLOW_LOGS)/6_report.log $(TOP_FLOW_LOGS)/5_4_eco.log
 
 test-flow-gate:
 	bash tests/flow_gate_fails.sh
