@@ -45,5 +45,5 @@ suspect. Sign-off's own drop check of the top is in runs/top_signoff.rst.
 
 The flat hold misses at SS and FF were not traced in this run. The flat setup
 misses are the packet-bus port paths that the top's sign-off also reports.
-Not run here: the scripts' fault runs (``make test-targets``), which last ran
-with the first run.
+The scripts' fault runs (``make -k test-targets``) ran again on these
+databases, and all five checks failed on their altered copies as they must.
