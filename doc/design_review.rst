@@ -271,11 +271,12 @@ as pending until it has been made.
        each slice without M7 straps, so about 34 mA of SRAM current per slice
        would flow sideways in M6.
      - serious
-     - The bus is spread to 348 um with a VDD or VSS strap group after every
-       four bus groups, and the slice's drop analysis is fed only where the
-       top has straps.
-     - power grid and IR drop of the top
-     - run pending
+     - The bus is spread over 557 um of the die's width in units of 2.048 um,
+       each holding a VDD strap, a VSS strap and four bus bits, so every
+       slice has M7 straps of both supplies over its whole width. The slice's
+       drop analysis is fed only where the top has straps.
+     - grid and IR checks of the top's sign-off, summed drop script
+     - grid passes; summed drop open (signoff/pending)
    * - N4
      - A command that outlives an AXI reset completes after both response
        halves have cleared, flips the ``clk`` half and so answers a request
