@@ -46,9 +46,10 @@ written out as views, and integration runs both through detailed routing.
 The slice passes every check of sign-off on its routed layout: the third full
 run failed only its gate-level chain test, whose cause was the testbench's,
 and the bench, gate-level and mutant checks then passed on the fixed bench.
-The top's full sign-off run is recorded in runs/top_signoff.rst. Its open
-items are setup on the packet-bus ports, slew on the bus wires, the product
-rules for clock wiring and the summed drop, each listed with its figure in
+The top's second full sign-off run is recorded in runs/top_signoff.rst, with
+its DRC deck not finished at the time of writing. Its open items are setup on the packet-bus ports, slew on the bus wires, the product
+rules for clock wiring, the drop at the slices' supply terminals, M5 shorts
+where the top's wires meet the slice abstract and one clock slew, each listed with its figure in
 `signoff/pending`.
 
 ## Building and testing
