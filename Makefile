@@ -6,6 +6,7 @@ include verify.mk
 include tools/equiv.mk
 include tools/fourstate.mk
 include tools/scanshift.mk
+include tools/bench.mk
 include targets.mk
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -29,7 +30,7 @@ SLICE_RTL := rtl/acl_pkg.sv rtl/acl_sram_64x256.sv rtl/acl_clock_gate.sv \
 SLICE_NETLIST := $(SLICE_BUILD)/synth/acl_slice.v
 SLICE_RESULTS := $(CURDIR)/$(SLICE_BUILD)/orfs/results/asap7/acl_slice/base
 SLICE_FLOW_FILES := flow/acl_slice/config.mk $(wildcard flow/acl_slice/*.tcl) \
-  $(wildcard flow/common/*.tcl)
+  $(wildcard flow/common/*.tcl) $(PNR_FLOW_FILES)
 
 # stock flow, with the router as its OpenROAD
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -93,7 +94,7 @@ $(SLICE_BUILD)/abstract_placed/acl_slice.lef: $(SLICE_BUILD)/place.def flow/comm
 	for corner in SS TT FF; do \
 	  libs="$(call kit_libs,$${corner},$(KIT_VTS)) $(KIT_SRAM_64X256_LIB)"; \
 	  DB_FILE=$(SLICE_PLACED) LIB_FILES="$$libs" CORNER=$$corner SDC_FILE=constraints/acl_slice.func.sdc RC_FILE=$(KIT_DIR)/setRC.tcl \
-	  NO_DRIVING_CELL=1 LEF_FILE=$@ LIB_FILE=$(@D)/acl_slice_$$corner.lib \
+	  NO_DRIVING_CELL=1 TIMING_AIM_TCL=$(TIMING_AIM_TCL) LEF_FILE=$@ LIB_FILE=$(@D)/acl_slice_$$corner.lib \
 	  $(PNR_RUN) flow/common/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 \
 	    || (tail -20 $(@D)/abstract_$$corner.log; exit 1); \
 	done
@@ -151,15 +152,21 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def
 # parasitics
 SLICE_VIEWS := $(SLICE_BUILD)/abstract
 
+# The abstract keeps the real shapes within 5 um of the edge, where the top reaches the
+# pins across the open pin-access band, and closes each used layer further in
+SLICE_ABSTRACT_LEF_ARGS := -bloat_factor 1 -edge_detail 5
+
 views-slice: $(SLICE_VIEWS)/acl_slice.lef $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef
 
-$(SLICE_VIEWS)/acl_slice.lef: $(SLICE_BUILD)/final.def flow/common/abstract.tcl
+$(SLICE_VIEWS)/acl_slice.lef: $(SLICE_BUILD)/final.def flow/common/abstract.tcl $(PNR_FLOW_FILES) \
+  Makefile
 	mkdir -p $(@D)
 	for corner in SS TT FF; do \
 	  libs="$(call kit_libs,$${corner},$(KIT_VTS)) $(KIT_SRAM_64X256_LIB)"; \
 	  DB_FILE=$(SLICE_RESULTS)/6_final.odb SPEF_FILE=$(SLICE_RESULTS)/6_final.spef \
 	  LIB_FILES="$$libs" CORNER=$$corner SDC_FILE=constraints/acl_slice.func.sdc RC_FILE=$(KIT_DIR)/setRC.tcl \
-	  NO_DRIVING_CELL=1 CLOCK_TREE_BUILT=1 LEF_FILE=$@ LIB_FILE=$(@D)/acl_slice_$$corner.lib \
+	  NO_DRIVING_CELL=1 CLOCK_TREE_BUILT=1 TIMING_AIM_TCL=$(TIMING_AIM_TCL) \
+	  ABSTRACT_LEF_ARGS="$(SLICE_ABSTRACT_LEF_ARGS)" LEF_FILE=$@ LIB_FILE=$(@D)/acl_slice_$$corner.lib \
 	  $(PNR_RUN) flow/common/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 \
 	    || (tail -20 $(@D)/abstract_$$corner.log; exit 1); \
 	done

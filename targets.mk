@@ -12,7 +12,7 @@ TARGETS_SLICE_SPEF ?= build/acl_slice/final.spef
 TARGETS_TOP_DEF ?= build/harrier_acl/final.def
 TARGETS_TOP_NETLIST ?= build/harrier_acl/final.v
 TARGETS_TOP_SPEF ?= build/harrier_acl/final.spef
-TARGETS_SLICE_LEF ?= build/harrier_acl/slice/acl_slice.lef
+TARGETS_SLICE_LEF ?= build/acl_slice/abstract/acl_slice.lef
 TARGETS_SLICE_LIB_SS ?= build/acl_slice/abstract/acl_slice_SS.lib
 
 TARGETS_SLICE_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_64X256_LEF)
@@ -21,7 +21,11 @@ TARGETS_FLAT_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_64X256_LEF) $(KI
 TARGETS_LIBS = $(call kit_libs,$(1),$(KIT_VTS)) $(KIT_SRAM_64X256_LIB) $(KIT_SRAM_2048X39_LIB)
 
 # the specification's limits
-TARGETS_UTILIZATION_MAX_PCT := 56
+# The partitions' design point is 56%. A slice more than half a point under it gives
+# away area in every one of the sixteen instances, and one over it has lost the room
+# that the outline was sized for.
+TARGETS_UTILIZATION_PCT := 56
+TARGETS_UTILIZATION_TOLERANCE_PCT := 0.5
 TARGETS_ASPECT_MAX := 1.2
 TARGETS_PLAIN_CHANNEL_MAX_UM := 12
 TARGETS_SLVT_MAX_PCT := 32
@@ -54,7 +58,7 @@ targets-utilization:
 	mkdir -p $(TARGETS_BUILD)
 	status=0; \
 	LEVEL=acl_slice DEF_FILE=$(TARGETS_SLICE_DEF) LEF_FILES="$(TARGETS_SLICE_LEFS)" \
-	UTILIZATION_MAX_PCT=$(TARGETS_UTILIZATION_MAX_PCT) ASPECT_MAX=$(TARGETS_ASPECT_MAX) \
+	UTILIZATION_PCT=$(TARGETS_UTILIZATION_PCT) UTILIZATION_TOLERANCE_PCT=$(TARGETS_UTILIZATION_TOLERANCE_PCT) ASPECT_MAX=$(TARGETS_ASPECT_MAX) \
 	PLAIN_CHANNEL_MAX_UM=$(TARGETS_PLAIN_CHANNEL_MAX_UM) \
 	$(PNR_RUN) $(TARGETS_SCRIPTS)/utilization.tcl > $(TARGETS_BUILD)/utilization_acl_slice.log 2>&1 || status=1; \
 	$(call targets_show,$(TARGETS_BUILD)/utilization_acl_slice.log); \

@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.150]
+
+# outline at 56% utilization: 74,680 um2 of cells, taps and SRAMs as routed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 133400

@@ -69,3 +69,8 @@ min = 100.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 22
+
+# outline from four slices at 56% (396.6 x 336.4 um), the spine, the bus strips and the channel
+[[goal]]
+figure = "die_area_um2"
+max = 720000

@@ -31,13 +31,19 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # 32 um to each logic channel. At 56% the channels were 30 um, and global routing
 # kept 13 tracks of overflow on M2 and M3 at their edges, where the SRAM pins escape.
 export PRE_FLOORPLAN_TCL = $(ACL_FLOW)/outline.tcl
-export ACL_UTILIZATION = 54
+export ACL_UTILIZATION = 56
 export ACL_ASPECT = 1.18
-export ACL_CELL_GROWTH = 1.8
+export ACL_CELL_GROWTH = 1.43
 export ACL_BAND_MIN = 100
 export ACL_CHANNEL_MIN = 26
-export ACL_PLAIN_CHANNEL = 5.4
-export POST_FLOORPLAN_TCL = $(ACL_COMMON)/scan_replace.tcl
+export ACL_PLAIN_CHANNEL = 2.16
+# Pin-access band: no wiring of the slice but the port wires within 1.08 um of the north
+# edge, and no cells within 4.32 um, where the port wires fan out. With the cells right
+# under a 2.16 um band, the port wires of the middle 100 um jammed at its lower edge
+# (182 router violations there).
+export ACL_PIN_BAND = 1.08
+export ACL_PIN_FANOUT = 4.32
+export POST_FLOORPLAN_TCL = $(ACL_COMMON)/floorplan_post.tcl
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_EXCLUDE = reset?_DFF_*
 export MACRO_PLACEMENT_TCL = $(ACL_FLOW)/macro_place.tcl
@@ -88,6 +94,7 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(ACL_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ACL_FLOW)/grt_post.tcl
+export PRE_DETAIL_ROUTE_TCL = $(ACL_FLOW)/droute_pre.tcl
 
 # Detailed route and finish. ASAP7 has no antenna rules, so the stock antenna repair
 # after global and detailed routing finds nothing to do. The platform has no metal

@@ -115,3 +115,16 @@ for {set i 0} {$i < $count} {incr i} {
 
 utl::info FLW 903 [format "placed %d entry and %d metadata SRAMs, channels %.2f um,\
  %d placement blockages in narrow gaps" [llength $entries] [llength $metas] $channel $blockages]
+
+# Under the north edge the rows are taken out: the port wires come down through the
+# pin-access band and fan out below it, clear of the cells' own pin access
+set band_bottom [expr {[$die yMax] - int(round($::env(ACL_PIN_FANOUT) * $dbu))}]
+set removed 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > $band_bottom} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+utl::info FLW 904 [format "no cells within %.2f um of the north edge, %d rows removed" \
+  $::env(ACL_PIN_FANOUT) $removed]

@@ -12,6 +12,11 @@ if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC_FILE)
+# The views carry sign-off's reading of early and late times, crosstalk included, or the
+# level above reads hold through them too kindly
+if {[info exists ::env(TIMING_AIM_TCL)] && $::env(TIMING_AIM_TCL) ne ""} {
+  source $::env(TIMING_AIM_TCL)
+}
 source $::env(RC_FILE)
 if {[info exists ::env(SPEF_FILE)]} {
   read_spef $::env(SPEF_FILE)
@@ -25,5 +30,9 @@ if {[info exists ::clock_tree_built]} {
 set design [[ord::get_db_block] getName]
 write_timing_model -library_name ${design}_$::env(CORNER) $::env(LIB_FILE)
 if {$::env(CORNER) eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(LEF_FILE)
+  set lef_args -bloat_occupied_layers
+  if {[info exists ::env(ABSTRACT_LEF_ARGS)]} {
+    set lef_args $::env(ABSTRACT_LEF_ARGS)
+  }
+  write_abstract_lef {*}$lef_args $::env(LEF_FILE)
 }

@@ -1,6 +1,7 @@
 # Product rules, tightening the kit. Source this file, then call what the stage needs:
 #   product_padding               before every legalization (placement, tree, repair)
 #   product_clock_rule LAYERS     after the clock tree, on the non-leaf clock nets
+#   product_clock_layers LAYERS   before each routing stage, on the same nets
 #   product_m7_reserve            at the top, after the floorplan
 # Padding, rule and reserve are all written to the database or the placer's settings.
 
@@ -65,6 +66,29 @@ proc product_clock_rule {layers} {
     }
   }
   utl::info FLW 931 "product rule: double spacing on $trunks non-leaf clock nets"
+
+  product_clock_layers $layers
+}
+
+# The global router's clock layers bind only its own guides. Where the router can hold
+# nets to layers, the hook keeps the trunks (the nets with the rule) on the clock
+# layers in detailed routing and repair too. Called again by each routing stage.
+proc product_clock_layers {layers} {
+  if {![info exists ::env(CLOCK_LAYERS_TCL)] || $::env(CLOCK_LAYERS_TCL) eq ""} {
+    return
+  }
+  set trunk_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_double_space"} {
+      lappend trunk_nets [$net getName]
+    }
+  }
+  if {![llength $trunk_nets]} {
+    return
+  }
+  set clock_layers "[lindex $layers 0]-[lindex $layers end]"
+  source $::env(CLOCK_LAYERS_TCL)
 }
 
 # One M7 track in four is kept free for chip-level wires, evenly over the die

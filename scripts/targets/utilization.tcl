@@ -1,6 +1,7 @@
 # Utilization, outline and plain channels of a routed level. Settings: LEF_FILES,
-# DEF_FILE, LEVEL, and for a judged level UTILIZATION_MAX_PCT, ASPECT_MAX and
-# PLAIN_CHANNEL_MAX_UM (without them the figures are only reported). PARTITIONS names
+# DEF_FILE, LEVEL, and for a judged level UTILIZATION_PCT (the design point),
+# UTILIZATION_TOLERANCE_PCT, ASPECT_MAX and PLAIN_CHANNEL_MAX_UM (without them the
+# figures are only reported). PARTITIONS names
 # the masters of hardened blocks, whose area a top's own figure leaves out.
 
 set failures 0
@@ -21,7 +22,7 @@ proc finish {} {
   exit 0
 }
 
-set judged [info exists ::env(UTILIZATION_MAX_PCT)]
+set judged [info exists ::env(UTILIZATION_PCT)]
 if {![file readable $::env(DEF_FILE)]} {
   fail "no database $::env(DEF_FILE)"
   finish
@@ -39,7 +40,9 @@ proc um {value} {
 }
 
 # outline
-set core [$block getCoreArea]
+# Both levels have their core on the die. A DEF gives only rows, and the slice has none
+# under its pin band, so the die is taken.
+set core [$block getDieArea]
 set width [um [$core dx]]
 set height [um [$core dy]]
 if {$width <= 0 || $height <= 0} {
@@ -103,10 +106,15 @@ note [format "%d cells %.0f um2, %d taps %.0f um2, %d macros %.0f um2, core %.0f
 set text [format "utilization %.2f%%" $utilization]
 if {!$judged} {
   note $text
-} elseif {$utilization <= $::env(UTILIZATION_MAX_PCT)} {
-  pass "$text (at most $::env(UTILIZATION_MAX_PCT)%)"
 } else {
-  fail "$text (at most $::env(UTILIZATION_MAX_PCT)%)"
+  set low [expr {$::env(UTILIZATION_PCT) - $::env(UTILIZATION_TOLERANCE_PCT)}]
+  set high [expr {$::env(UTILIZATION_PCT) + $::env(UTILIZATION_TOLERANCE_PCT)}]
+  set window [format "design point %s%%, %.1f%% to %.1f%%" $::env(UTILIZATION_PCT) $low $high]
+  if {$utilization >= $low && $utilization <= $high} {
+    pass "$text ($window)"
+  } else {
+    fail "$text ($window)"
+  }
 }
 if {$partition_area > 0} {
   note [format "utilization of the level's own area, without its partitions, %.2f%% (%.0f um2)" \
