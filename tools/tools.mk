@@ -22,9 +22,6 @@ SIM ?= poppy
 EQUIV ?= eqcheck
 
 
-# The top's layout stages read timing as sign-off does (kept in the database from the
-# floorplan on), and so do the timing views of both levels
-TIMING_AIM_TCL := $(CURDIR)/tools/timing_aim.tcl
-PNR_FLOW_FILES := tools/timing_aim.tcl
+# the product rule's hook for the clock trunks' layers
 export CLOCK_LAYERS_TCL := $(CURDIR)/tools/clock_layers.tcl
-PNR_FLOW_FILES += tools/clock_layers.tcl
+PNR_FLOW_FILES := tools/clock_layers.tcl
