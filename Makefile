@@ -8,6 +8,7 @@ include tools/fourstate.mk
 include tools/scanshift.mk
 include tools/bench.mk
 include targets.mk
+include feedpoints.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_SDC_DIR := /opt/signoff
@@ -16,7 +17,7 @@ SIGNOFF_SDC_DIR := /opt/signoff
 PICTURE_RUN = openroad -exit -no_splash -threads $(THREADS)
 
 .PHONY: all clean synth-slice floorplan-slice place-slice abstract-slice check-slice \
-  early-slice test-check-slice cts-slice grt-slice route-slice gds-slice views-slice
+  early-slice test-check-slice cts-slice grt-slice route-slice eco-slice gds-slice views-slice
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 
@@ -29,7 +30,7 @@ SLICE_RTL := rtl/acl_pkg.sv rtl/acl_sram_64x256.sv rtl/acl_clock_gate.sv \
   $(sort $(wildcard rtl/acl_slice*.sv))
 SLICE_NETLIST := $(SLICE_BUILD)/synth/acl_slice.v
 SLICE_RESULTS := $(CURDIR)/$(SLICE_BUILD)/orfs/results/asap7/acl_slice/base
-SLICE_FLOW_FILES := flow/acl_slice/config.mk $(wildcard flow/acl_slice/*.tcl) \
+SLICE_FLOW_FILES := flow/acl_slice/config.mk $(filter-out flow/acl_slice/eco.tcl,$(wildcard flow/acl_slice/*.tcl)) \
   $(wildcard flow/common/*.tcl) $(PNR_FLOW_FILES)
 
 # stock flow, with the router as its OpenROAD
@@ -94,7 +95,7 @@ $(SLICE_BUILD)/abstract_placed/acl_slice.lef: $(SLICE_BUILD)/place.def flow/comm
 	for corner in SS TT FF; do \
 	  libs="$(call kit_libs,$${corner},$(KIT_VTS)) $(KIT_SRAM_64X256_LIB)"; \
 	  DB_FILE=$(SLICE_PLACED) LIB_FILES="$$libs" CORNER=$$corner SDC_FILE=constraints/acl_slice.func.sdc RC_FILE=$(KIT_DIR)/setRC.tcl \
-	  NO_DRIVING_CELL=1 TIMING_AIM_TCL=$(TIMING_AIM_TCL) LEF_FILE=$@ LIB_FILE=$(@D)/acl_slice_$$corner.lib \
+	  NO_DRIVING_CELL=1 LEF_FILE=$@ LIB_FILE=$(@D)/acl_slice_$$corner.lib \
 	  $(PNR_RUN) flow/common/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 \
 	    || (tail -20 $(@D)/abstract_$$corner.log; exit 1); \
 	done
@@ -130,15 +131,34 @@ $(SLICE_BUILD)/grt_congestion.png: $(SLICE_BUILD)/grt.def flow/common/picture.tc
 	$(PICTURE_RUN) flow/common/picture.tcl > $(SLICE_BUILD)/grt_congestion.log 2>&1 \
 	  || (tail -20 $(SLICE_BUILD)/grt_congestion.log; exit 1)
 
-# Detailed route, fill and the final database, DEF, netlist and parasitics
+# Detailed route and fill, kept as 5_route_routed.odb so that the ECO always starts from
+# it; then the ECO on extracted wires and the final database, DEF, netlist and parasitics
 route-slice: $(SLICE_BUILD)/final.def
+eco-slice: $(SLICE_BUILD)/final.def
 
-$(SLICE_BUILD)/final.def: $(SLICE_BUILD)/grt.def
-	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
-	cp $(SLICE_RESULTS)/6_final.def $@
-	grep -E "^stage|DRT-0199|Number of violations" $(SLICE_LOGS)/5_2_route.log $(SLICE_LOGS)/6_report.log \
+# The ECO's margins cover the difference to sign-off's own extraction, which read the
+# routed slice 6.9 ps worse in setup at SS and 3.4 ps worse in hold at FF
+SLICE_ECO_SETUP_MARGIN := 10
+SLICE_ECO_HOLD_MARGIN := 10
+
+$(SLICE_BUILD)/route.def: $(SLICE_BUILD)/grt.def
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route_routed.odb
+	DB_FILE=$(SLICE_RESULTS)/5_route.odb DEF_FILE=$@ $(PNR_RUN) flow/common/write_def.tcl
+	grep -E "^stage|DRT-0199|Number of violations" $(SLICE_LOGS)/5_2_route.log \
 	  > $(SLICE_BUILD)/route_figures.txt
 	cat $(SLICE_BUILD)/route_figures.txt
+
+$(SLICE_BUILD)/final.def: $(SLICE_BUILD)/route.def flow/acl_slice/eco.tcl
+	cp $(SLICE_RESULTS)/5_route_routed.odb $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/acl_slice/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ACL_ECO_SETUP_MARGIN=$(SLICE_ECO_SETUP_MARGIN) ACL_ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN)
+	grep -q FLW-0981 $(SLICE_LOGS)/5_4_eco.log
+	$(SLICE_ORFS) do-finish
+	cp $(SLICE_RESULTS)/6_final.def $@
+	grep -E "^stage|DRT-0199|Number of violations" $(SLICE_LOGS)/5_4_eco.log $(SLICE_LOGS)/6_report.log \
+	  > $(SLICE_BUILD)/eco_figures.txt
+	cat $(SLICE_BUILD)/eco_figures.txt
 
 # GDS, merged by KLayout in the stock flow
 gds-slice: $(SLICE_BUILD)/final.gds
@@ -158,14 +178,13 @@ SLICE_ABSTRACT_LEF_ARGS := -bloat_factor 1 -edge_detail 5
 
 views-slice: $(SLICE_VIEWS)/acl_slice.lef $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef
 
-$(SLICE_VIEWS)/acl_slice.lef: $(SLICE_BUILD)/final.def flow/common/abstract.tcl $(PNR_FLOW_FILES) \
-  Makefile
+$(SLICE_VIEWS)/acl_slice.lef: $(SLICE_BUILD)/final.def flow/common/abstract.tcl Makefile
 	mkdir -p $(@D)
 	for corner in SS TT FF; do \
 	  libs="$(call kit_libs,$${corner},$(KIT_VTS)) $(KIT_SRAM_64X256_LIB)"; \
 	  DB_FILE=$(SLICE_RESULTS)/6_final.odb SPEF_FILE=$(SLICE_RESULTS)/6_final.spef \
 	  LIB_FILES="$$libs" CORNER=$$corner SDC_FILE=constraints/acl_slice.func.sdc RC_FILE=$(KIT_DIR)/setRC.tcl \
-	  NO_DRIVING_CELL=1 CLOCK_TREE_BUILT=1 TIMING_AIM_TCL=$(TIMING_AIM_TCL) \
+	  NO_DRIVING_CELL=1 CLOCK_TREE_BUILT=1 \
 	  ABSTRACT_LEF_ARGS="$(SLICE_ABSTRACT_LEF_ARGS)" LEF_FILE=$@ LIB_FILE=$(@D)/acl_slice_$$corner.lib \
 	  $(PNR_RUN) flow/common/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 \
 	    || (tail -20 $(@D)/abstract_$$corner.log; exit 1); \

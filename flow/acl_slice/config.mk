@@ -43,7 +43,7 @@ export ACL_PLAIN_CHANNEL = 2.16
 # (182 router violations there).
 export ACL_PIN_BAND = 1.08
 export ACL_PIN_FANOUT = 4.32
-export POST_FLOORPLAN_TCL = $(ACL_COMMON)/floorplan_post.tcl
+export POST_FLOORPLAN_TCL = $(ACL_COMMON)/scan_replace.tcl
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_EXCLUDE = reset?_DFF_*
 export MACRO_PLACEMENT_TCL = $(ACL_FLOW)/macro_place.tcl

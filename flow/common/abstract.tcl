@@ -12,11 +12,6 @@ if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC_FILE)
-# The views carry sign-off's reading of early and late times, crosstalk included, or the
-# level above reads hold through them too kindly
-if {[info exists ::env(TIMING_AIM_TCL)] && $::env(TIMING_AIM_TCL) ne ""} {
-  source $::env(TIMING_AIM_TCL)
-}
 source $::env(RC_FILE)
 if {[info exists ::env(SPEF_FILE)]} {
   read_spef $::env(SPEF_FILE)
