@@ -54,8 +54,48 @@ TOP_FLOW_LOGS := build/harrier_acl/orfs/logs/asap7/harrier_acl/base
 .PHONY: flow-gate test-flow-gate
 flow-gate:
 	$(PYTHON) scripts/flow_gate.py \
-	  --level acl_slice $(SLICE_FLOW_LOGS)/6_report.log $(SLICE_FLOW_LOGS)/5_2_route.log \
+	  --level acl_slice $(SLICE_FLOW_LOGS)/6_report.log $(SLICE_FLOW_LOGS)/5_4_eco.log \
 	  --level harrier_acl $(TOP_FLOW_LOGS)/6_report.log $(TOP_FLOW_LOGS)/5_4_eco.log
 
 test-flow-gate:
 	bash tests/flow_gate_fails.sh
+
+# Testbench runs in the simulator beyond sign-off's twelve: the reset tests, also from
+# random start states, the ordering test, and the workload with its switching activity.
+# tools/ sets the simulator's command line (BENCH_SIM), its option for random start
+# state S of the design ($(call BENCH_START,S)) and its option for a SAIF file of the
+# design from a time in ps ($(call BENCH_ACTIVITY,FILE,PS)). A run passes on exit 0 with
+# BENCH PASS as its last line, and its log is build/verif/NAME.log.
+BENCH_HOME := build/verif
+BENCH_FILES = $(FOURSTATE_RTL) $(FOURSTATE_BENCH) $(FOURSTATE_MODELS)
+
+# $(call bench_run,NAME,PLUSARGS,OPTIONS)
+bench_run = $(if $(BENCH_SIM),,$(error BENCH_SIM is not set: tools/ gives the simulator's command line)) \
+  mkdir -p $(BENCH_HOME) && \
+  $(BENCH_SIM) $(3) $(2) $(BENCH_FILES) > $(BENCH_HOME)/$(1).log 2>&1; status=$$?; \
+  echo "$(1): $$(grep -h ' keys, ' $(BENCH_HOME)/$(1).log | sed 's/.*: //'), last line: $$(tail -1 $(BENCH_HOME)/$(1).log)"; \
+  [ $$status -eq 0 ] && [ "$$(tail -1 $(BENCH_HOME)/$(1).log)" = "BENCH PASS" ]
+
+# One run, named TEST.SEED or TEST.SEED.startS: make bench.reset_clk_start.1.start2
+bench_word = $(word $(2),$(subst ., ,$(1)))
+bench.%:
+	$(call bench_run,$*,+test=$(call bench_word,$*,1) +seed=$(call bench_word,$*,2),$(if $(call bench_word,$*,3),$(call BENCH_START,$(patsubst start%,%,$(call bench_word,$*,3)))))
+
+# the reset tests from unknown (X) and from random start states, with make -k to go on after a failure
+RESET_TESTS := reset_clk reset_axi reset_both reset_clk_start reset_axi_start
+RESET_STARTS := 1 2 3
+RESET_RUNS := reset_clk.1 reset_axi.1 reset_both.1 reset_both.2 reset_clk_start.1 reset_axi_start.1 \
+  $(foreach start,$(RESET_STARTS),$(addsuffix .1.start$(start),$(RESET_TESTS)))
+
+.PHONY: bench-resets bench-ordering bench-activity
+bench-resets: $(addprefix bench.,$(RESET_RUNS))
+
+bench-ordering: bench.ordering.1
+
+# The workload twice: once for its window, then with the activity of the design from
+# the start of the sustained load (FIGURE workload_start_ns) to the end of the run.
+bench-activity: bench.workload.1
+	start_ps=$$(awk '/^FIGURE workload_start_ns/ {printf "%d", $$3 * 1000}' $(BENCH_HOME)/workload.1.log); \
+	[ -n "$$start_ps" ] && $(call bench_run,workload.1.activity,+test=workload +seed=1,$(call BENCH_ACTIVITY,$(BENCH_HOME)/workload.saif,$$start_ps))
+	grep -E '^FIGURE' $(BENCH_HOME)/workload.1.activity.log
+	grep -q '(DURATION ' $(BENCH_HOME)/workload.saif

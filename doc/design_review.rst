@@ -7,20 +7,36 @@ and arithmetic, and recomputed its budgets. Every finding below is fixed in
 HARRIER-ACL plan and, where it concerns the ports and registers, in
 HARRIER-ACL interface. A second review of the plan gave the cases N1 to N5.
 
-Tests are runs of the top-level testbench (plusarg ``+test=NAME``). A test is
-marked as written where it stands in the testbench's run list, and a layout run
-as pending until it has been made.
+The last two columns give the test or run that covers each finding and what it
+showed. Tests are runs of the top-level testbench (plusarg ``+test=NAME``),
+described in HARRIER-ACL testbench. Their results come from these runs:
+
+===========  ====================================================  ==================
+Run          Command                                               Result
+===========  ====================================================  ==================
+bench        The twelve sign-off runs in Verilator, ``signoff run  16 of 16 items pass
+             signoff/harrier_acl.toml --only bench -j 4 --out
+             build/verif/signoff_bench_top``
+simulator    ``make -k bench-resets bench-ordering`` and           30 of 30 runs pass
+             ``make bench.NAME.1`` for the other eight tests, in
+             the four-state simulator, the reset tests also from
+             three random start states
+===========  ====================================================  ==================
+
+Layout results come from the run records, cited by title and section. A
+finding whose run shows a miss is marked fail, and one with no run is marked
+open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 37 12 8
+   :widths: 5 26 8 31 14 16
 
    * - Id
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
-     - Status
+     - Result
    * - R1
      - After an odd number of AXI transfers, ``rst_n`` alone clears only the
        ``clk`` half of each toggle pair, so the bridge replays the last request
@@ -31,7 +47,7 @@ as pending until it has been made.
        low until both domains are out of reset. The outcome of an outstanding
        request is set by N1 and N4.
      - reset_clk, reset_axi, reset_both
-     - test written
+     - pass (bench, simulator)
    * - R2
      - With ``hdr_valid`` high a key is accepted at the first edge after
        ``rst_n`` falls and then lost, and with clocks stopped at power-up the
@@ -39,8 +55,9 @@ as pending until it has been made.
      - serious
      - The readies were first ANDed with the synchronizer outputs. That fix is
        replaced by N2, and both clocks must run during either reset.
-     - reset_clk, reset_axi, reset_both
-     - test written
+     - reset_clk, reset_axi, reset_both, reset_clk_start, reset_axi_start
+     - pass (bench, simulator). Stopped clocks are outside the interface, so no
+       run has them
    * - R3
      - A table slot forced at the index SRAM loses a key's read, and one forced
        at the queue head adds a cycle per write, so after four writes an
@@ -49,7 +66,7 @@ as pending until it has been made.
      - Every table access rides a one-cycle bubble made by lowering
        ``hdr_ready``, and the queue head never stalls for it.
      - updates, workload
-     - test written
+     - pass (bench, simulator), latency 20 cycles
    * - R4
      - An index write at the index stage overtakes keys that read the old word
        but are dispatched later, so a bucket move gives a miss that matches
@@ -59,7 +76,7 @@ as pending until it has been made.
        bubble and passes the issue queue in key order, so keys before the
        command see the old word of every table and keys after it the new.
      - updates
-     - test written
+     - pass (bench, simulator)
    * - R5
      - The planned double-width bus wire does not exist on M7, whose widths are
        32, 160 and 288 nm, because 160 nm needs 304 nm of space and only
@@ -68,8 +85,9 @@ as pending until it has been made.
      - Minimum width, one bit per group of four tracks on the middle free
        track, 1,088 groups. The router ignores the width table, so sign-off DRC
        is the check for a wide M7 wire.
-     - product-rule report
-     - run pending
+     - product-rule report, DRC of the routed top
+     - open. Project targets: second run on the routed levels: reserved M7
+       tracks 0 of 3,237 used (pass). No DRC deck has run on the routed top
    * - R6
      - The bus output path (flop 111, BUFx12f 60, wire 113, strip buffer
        70 ps) comes to 354 ps in RVT, 372 ps with OCV, against the 300 ps left
@@ -77,8 +95,9 @@ as pending until it has been made.
      - serious
      - SLVT flops and buffers on both bus paths, a slice as flat as 1.2:1
        allows, and the whole path budgeted.
-     - pkt_wr port slack at SS
-     - run pending
+     - ``pkt_wr_out`` port slack at SS
+     - fail. First full sign-off run of the top (section Second full run):
+       output setup -103.6 ps at ``pkt_wr_out[806]``
    * - R7
      - The farthest slice clock pin needs about 300 ps of RVT buffers against
        the 250 ps planned for it.
@@ -86,7 +105,8 @@ as pending until it has been made.
      - LVT clock buffers at both levels, 280 ps to the slice pin and 280 ps
        inside including clock gates, 560 ps of 650.
      - flat insertion and skew script
-     - run pending
+     - pass. Project targets: second run on the routed levels: insertion 645.5
+       ps, skew 92.1 ps
    * - R8
      - In the slice's edge-10 cycle the match register, the 395 um wire to the
        band, a first select and a full 2-way node take 798 ps (838 ps with
@@ -95,8 +115,9 @@ as pending until it has been made.
      - Match bits are registered in the band, priority compares use the
        metadata alone while entries are compared, and after edge 11 the tree
        only selects. The slice keeps six cycles.
-     - placed timing of the slice
-     - run pending
+     - placed and routed timing of the slice
+     - pass. Slice sign-off: first full run (section Third full run): setup at
+       SS +19.0 ps
    * - R9
      - Chained keys do not hold ``hdr_ready`` low, so the queue fills and an
        unchained key comes back 76 cycles later.
@@ -104,14 +125,16 @@ as pending until it has been made.
      - ``hdr_ready`` is low for max(c) cycles after each chained key, and the
        holds add up.
      - chains
-     - test written
+     - pass (bench, simulator)
    * - R10
      - Edge 15 holds three compare levels and a loop.
      - minor
      - The 4-way merge from all six pairwise compares at edge 15, and the chain
        accumulation alone at edge 16.
      - placed timing of the top
-     - run pending
+     - open. No run reports the merge paths apart, and the top misses setup at
+       SS by 145.9 ps on the packet bus (First full sign-off run of the top,
+       section Second full run)
    * - R11
      - The placed count is well above the synthesized one (hold buffers on
        about 1,370 SRAM inputs a slice, 8 to 24% growth), and the slice was
@@ -120,7 +143,8 @@ as pending until it has been made.
      - ``ENTRIES`` is set from the placed count after the first placement, and
        the slice is sized for 56% after growth (about 139,000 um2).
      - utilization script
-     - run pending
+     - pass. Project targets: second run on the routed levels: 52.63% against
+       56%
    * - R12
      - The die height does not add up, since 15 + 350 + 190 + 350 + 15 is
        920 um, not 910.
@@ -128,7 +152,7 @@ as pending until it has been made.
      - The outline is recomputed with the flatter slice,
        15 + 345 + 190 + 345 + 15 = 910 um.
      - floorplan outline report
-     - run pending
+     - pass. Top floorplan (section Outline): die height 901.8 um
    * - R13
      - The kit's 2048x39 model ORs writes, so init cannot clear an X or random
        word, and the 64x256 has only an empty stub.
@@ -137,7 +161,7 @@ as pending until it has been made.
        disabled cycle and corrupt the array on an X address or write enable,
        used as the macro models at both levels.
      - init
-     - test written
+     - pass (bench, simulator)
    * - R14
      - A gated register with a synchronous reset is not reset while its gate
        is off, so a configuration register keeps a 1 from an all-ones start.
@@ -145,8 +169,11 @@ as pending until it has been made.
      - The reset is ORed into the enable of every gate in front of a reset
        register, and the test enable of inferred gates is tied to
        ``scan_en``.
-     - reset_both, xprop, scan shift simulation
-     - test written, run pending
+     - reset_both, xprop, reset_clk_start, scan shift simulation, gate-level
+       runs from all ones
+     - pass (bench, simulator). Scan shift simulation (section Results): every
+       chain passes. First full sign-off run of the top (section Second full
+       run): gate-level runs 24 of 24
    * - R15
      - ``aresetn`` alone while the engine is busy (about 48 ``clk`` cycles for
        an access, 2,048 for init) lets software stage data or start a command
@@ -155,15 +182,15 @@ as pending until it has been made.
      - After ``aresetn`` the AXI readies stay low until the table access engine
        is idle.
      - reset_axi
-     - test written
+     - pass (bench, simulator)
    * - R16
      - A configuration write while keys flow can give one key its low byte
        select from the old offset and its high one from the new.
      - minor
      - Steering configuration is applied in a bubble, and each stage changes
        over when the bubble passes it, so a key uses one configuration.
-     - updates
-     - test written
+     - updates, ordering
+     - pass (bench, simulator)
    * - R17
      - At a chain wrap from bucket 63 to bucket 0, a tie decided by slot order
        would pick the wrong rule.
@@ -171,7 +198,7 @@ as pending until it has been made.
      - No change. The tie rule already compares the full rule index, so the
        rule in bucket 0 wins, and the case is kept as a test.
      - chains, cases
-     - test written
+     - pass (bench, simulator)
    * - R18
      - The plan left open the reset lengths with both clocks running, the
        sticky reset status bit, the bus ranks' reset, the ECC outcomes, the
@@ -182,7 +209,8 @@ as pending until it has been made.
        integration notes (offset) and in HARRIER-ACL plan (arrangement, and no
        reset on the bus ranks).
      - reset_both, ecc, floorplan outline report
-     - test written, run pending
+     - pass (bench, simulator, top floorplan outline). The port offset is a
+       constraint and has no run
    * - R19
      - Software can restage the data registers while a command waits up to 32
        cycles for its slot, so the table gets the new word 0 with the old
@@ -191,8 +219,8 @@ as pending until it has been made.
      - The command's write response comes when its access is done, and the
        front end takes one request at a time, so a restaging write waits for
        that response.
-     - updates
-     - test written
+     - updates, ordering
+     - pass (bench, simulator)
    * - R20
      - The slice has no table access paths, and a plain 256-bit write and
        43:1 read-back would cost about 1,000 flops and 6,000 cells a slice and
@@ -202,7 +230,8 @@ as pending until it has been made.
        pipelined selection at the lookup's latency, and channels are about
        30 um.
      - slice_access, slice global-route congestion
-     - test written, run pending
+     - pass (bench, simulator). Slice global route: channel congestion (section
+       Second round): no overflow after the last reroute
    * - R21
      - An index bit can be any of the 512 header bits, but two 8:1 levels
        reach only 64 of them.
@@ -210,7 +239,7 @@ as pending until it has been made.
      - A 64:1 stage and then an 8:1 stage, with the bit position computed when
        the configuration is written.
      - cases
-     - test written
+     - pass (bench, simulator)
    * - R22
      - Above 40 entries a sixth SRAM row makes the bus wire about 412 um with a
        far-end slew of about 395 ps against 320 ps, and a low cell count could
@@ -219,8 +248,10 @@ as pending until it has been made.
      - The bus bounds the slice height near 350 um, so ``ENTRIES`` above 42
        cannot be floorplanned. If the count calls for more, the planned size
        is corrected in the documents with this reason.
-     - bus slew at SS on the placed top
-     - run pending
+     - bus slew at SS on the routed top
+     - fail. First full sign-off run of the top (section Second full run): 553
+       slew misses at SS, mostly on packet-bus wires (``bus_out_buffer_806/A``
+       0.653 ns against 0.32)
    * - R23
      - SEC-DED correction of the index word (about 390 ps) with the wire to the
        centre and the queue write does not fit one cycle.
@@ -228,14 +259,15 @@ as pending until it has been made.
      - Raw word at edge 4, corrected word at edge 5, dispatch or queue write at
        edge 6, so the latency is 20 of 22.
      - placed timing of the top
-     - run pending
+     - open, as for R10
    * - R24
      - On the bus input side SDFHx1 setup is about 85 ps at the far-end slew,
        which leaves about 9 ps in RVT after the clock derate.
      - minor
      - SLVT port buffers and capture flops on the input side as well.
-     - pkt_wr port slack at SS
-     - run pending
+     - ``pkt_wr_in`` port slack at SS
+     - fail. First full sign-off run of the top (section Second full run): setup
+       -145.9 ps at ``pkt_wr_in[62]``
    * - R25
      - A 24 um channel would carry about 926 vertical wires (write data, key,
        a 256-bit read-back and controls) beside the SRAM pin escapes.
@@ -243,7 +275,8 @@ as pending until it has been made.
      - Read-back of 64 bits per access, channels of about 30 um, and
        congestion judged at global route on the first placed slice.
      - slice global-route congestion
-     - run pending
+     - pass. Slice global route: channel congestion (section Second round): no
+       overflow after the last reroute
    * - N1
      - A command waits in the issue queue when ``rst_n`` alone clears it, and
        the front end, which is not reset, then waits forever or takes the
@@ -253,7 +286,7 @@ as pending until it has been made.
        answered exactly once with SLVERR, and ignores the response toggle until
        both halves are clear. The addressed word may be old or new.
      - reset_clk
-     - test written
+     - pass (bench, simulator)
    * - N2
      - Ready outputs ANDed with the synchronizer outputs fall asynchronously,
        so a live master and the block can disagree on a transfer or go
@@ -264,8 +297,8 @@ as pending until it has been made.
        edge and the logic behind it is reset later (fifth ``clk`` edge, fourth
        ``aclk`` edge), and the minimum lengths count these stages. This
        replaces the fix of R2.
-     - reset_clk, reset_axi, reset_both
-     - test written
+     - reset_clk, reset_axi, reset_both, reset_clk_start, reset_axi_start
+     - pass (bench, simulator)
    * - N3
      - The bus packed into 280 um of M7 in mid-die leaves the inner 135 um of
        each slice without M7 straps, so about 34 mA of SRAM current per slice
@@ -275,8 +308,10 @@ as pending until it has been made.
        each holding a VDD strap, a VSS strap and four bus bits, so every
        slice has M7 straps of both supplies over its whole width. The slice's
        drop analysis is fed only where the top has straps.
-     - grid and IR checks of the top's sign-off, summed drop script
-     - grid passes; summed drop open (signoff/pending)
+     - grid and drop checks of the top's sign-off, summed drop script
+     - fail. First full sign-off run of the top (section Second full run): grid
+       passes, drop 22.6% on VDD. Project targets: second run on the routed
+       levels: summed drop 101.8%, not yet a measurement
    * - N4
      - A command that outlives an AXI reset completes after both response
        halves have cleared, flips the ``clk`` half and so answers a request
@@ -286,7 +321,7 @@ as pending until it has been made.
        abandoned, lets its access finish and does not flip the response toggle
        for it.
      - reset_axi
-     - test written
+     - pass (bench, simulator)
    * - N5
      - A slice table read returns one quarter of the word and three quarters of
        other data, because the slots after the read carry lookups of other
@@ -297,4 +332,4 @@ as pending until it has been made.
        ``ta_rdata[63:0]`` out). Only one command is pending at a time, so no
        write comes between them.
      - slice_access
-     - test written
+     - pass (bench, simulator)

@@ -188,8 +188,17 @@ Table access
 Software stages a 256-bit word in ``DATA[0]`` to ``DATA[7]`` (bits
 ``[32w+31:32w]`` in ``DATA[w]``) and writes ``CMD``. The write response to
 ``CMD`` is returned when the access is done, and the read data is then in the
-data registers. The front end handles one AXI request at a time, so a second
-request waits (its ready stays low) until the command has been answered.
+data registers. The front end carries out one AXI request at a time, so a
+second request waits (its ready stays low) until the command has been answered.
+
+The front end passes a write on to the ``clk`` domain once it holds both its
+address and its data. It can hold one write and one read at a time. When it holds both, the write is
+carried out and answered first, and the read returns what the write left. A
+read that is taken while the front end holds only the address or only the data
+of a write waits for that write as well. No request is taken from the moment a
+request is passed to the ``clk`` domain until its response has been accepted,
+so responses come in request order and ``s_axi_bvalid`` and ``s_axi_rvalid``
+are never 1 together.
 
 ``CMD`` fields:
 
@@ -374,8 +383,11 @@ Reset        Minimum length                        Derived from
 
 ``hdr_ready`` is 0 from the third ``clk`` edge after ``rst_n`` falls. The
 lookup pipeline, issue queue, table access engine, configuration and
-registers are cleared from the fifth edge on. Results of keys accepted
-earlier may still appear until then and are correct; the others are dropped.
+registers are cleared from the fifth edge on. Keys can still be accepted at
+the first three edges. Results of keys accepted earlier may still appear until
+the fifth edge and are correct, and the others are dropped. An init that
+``rst_n`` stops leaves the tables partly cleared, so software must run init
+again.
 The bus ranks have no reset, so ``pkt_wr_out`` keeps following ``pkt_wr_in``.
 After ``rst_n`` rises, ``hdr_ready`` stays 0 until software sets
 ``CTRL.ENABLE``.
@@ -396,7 +408,11 @@ or configuration change that the ``clk`` side had already taken completes,
 but no response is given for it. The AXI readies stay 0 until ``aresetn`` has
 been seen released in both domains and the table access engine is idle. A
 request that the ``clk`` side had not yet taken is dropped with the front
-end. ``STATUS.CLK_RESET`` is cleared.
+end. A plain register write behaves the same way: it takes effect if the
+``clk`` side had taken it and is lost otherwise, and the master cannot tell
+which. Software must therefore write again whatever it was writing when
+``aresetn`` came. A table read that the reset leaves without a response still
+loads the data registers. ``STATUS.CLK_RESET`` is cleared.
 
 Both resets
 ~~~~~~~~~~~
@@ -417,26 +433,56 @@ either reset rises waits until the readies rise and is then handled normally.
 Where requests meet
 -------------------
 
-=============================================  ============================================
-Case                                           Outcome
-=============================================  ============================================
-lookup and table write, one table word         old word for keys accepted before the
-                                               command's slot, new word after
-lookup and configuration write                 old configuration before the change's slot,
-                                               new after; never a mix
-table read and lookup, one SRAM                both correct; they use different slots
-two AXI requests                               one at a time; the second waits
-write to ``CMD`` or ``DATA`` while a command   cannot happen: the write waits for the
-is pending                                     command's response
-AXI write and read offered in one cycle        write first
-init and lookups                               keys before init see old tables; none are
-                                               accepted during init
-uncorrectable index word                       miss with ``res_error``, one slot, no chain
-chained keys back to back                      results in acceptance order; ready holds
-                                               add up
-error counter at its maximum                   stays at 65,535
-lookup counted while software clears counter   the clear wins if in the same cycle
-=============================================  ============================================
+Lookups and table accesses share the pipeline, and both clock domains reach the
+tables only through it. An AXI request is carried out in the ``clk`` domain,
+and a table access takes slots of the lookup pipeline, so every SRAM port (one
+read or write a cycle) serves at most one request in a cycle. The table below
+gives the outcome wherever two requests meet, or says that their order is
+free. Times of the ``rst_n`` and ``aresetn`` cases are given above.
+
+==================================================  ==============================================
+Case                                                Outcome
+==================================================  ==============================================
+lookup and table write, one table word              old word for keys accepted before the
+                                                    command's slot, new word after
+lookup and configuration write                      old configuration before the change's slot,
+                                                    new after, never a mix
+table read and lookup, one SRAM                     both correct, in different slots
+table access while chained keys hold ``hdr_ready``  the access takes a slot after the holds, and
+low                                                 keys keep their order against it
+``aclk`` and ``clk`` requests on one table          cannot happen, every table access runs in
+                                                    the ``clk`` domain in a slot of its own
+two AXI requests                                    one at a time, the second waits
+AXI write and read offered in one cycle             write first, the read returns the value
+                                                    that the write left
+read taken beside the address or data of a write    the read waits, the write goes first
+write offered while a read is outstanding           the write waits, the read returns the old
+                                                    value
+write and read responses                            in request order, never valid together
+write to ``CMD`` or ``DATA`` while a command is     cannot happen, the write waits for the
+pending                                             command's response
+``CTRL.ENABLE`` written to 0 under traffic          keys are accepted until the write takes
+                                                    effect, none once its response is given
+init and lookups                                    keys before init see old tables, none are
+                                                    accepted during init
+uncorrectable index word                            miss with ``res_error``, one slot, no chain
+chained keys back to back                           results in acceptance order, ready holds
+                                                    add up
+lookup and table read command on one faulty word    each read is counted
+error counter at its maximum                        stays at 65,535
+error counter read while lookups count              order free, the value counts the events up to
+                                                    a cycle between request and response
+lookup counted while software clears the counter    the clear wins if in the same cycle, and that
+or ``ECC_LAST``                                     event is lost
+``STATUS.HDR_READY`` read under traffic             order free, the value of ``hdr_ready`` when
+                                                    the read is carried out
+``rst_n`` setting ``CLK_RESET`` and a write of 1    cannot meet, because the readies are 0
+clearing it                                         while the ``clk`` domain is in reset
+``aresetn`` and a register write in flight          takes effect or not, no response either way
+``rst_n`` and a request in flight                   answered once with SLVERR, a table word may
+                                                    be old or new
+``rst_n`` during init                               tables partly cleared, init must run again
+==================================================  ==============================================
 
 Slice ports
 -----------

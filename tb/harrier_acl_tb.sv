@@ -248,6 +248,8 @@ module harrier_acl_tb;
   // reset tracking
   int rst_edges = 1000;
   int rst_aclk_edges = 1000;
+  longint rst_release_cycle = -1;
+  longint aresetn_release_cycle = -1;
   int rst_release_aclk_edges = 1000;
   int aresetn_aclk_edges = 1000;
   int aresetn_release_aclk_edges = 1000;
@@ -260,6 +262,7 @@ module harrier_acl_tb;
   logic [1:0]  write_resp [0:TICKETS-1];
   longint      write_taken_cycle [0:TICKETS-1];
   longint      write_answer_cycle [0:TICKETS-1];
+  longint      write_offer_cycle [0:TICKETS-1];
   int          write_posted = 0;
   int          write_queue [$];
   int          write_in_flight [$];
@@ -267,6 +270,10 @@ module harrier_acl_tb;
   int          write_offer = 0;
   bit          offer_aw_done = 1'b0;
   bit          offer_w_done = 1'b0;
+  int          write_address_lag = 0;
+  int          write_data_lag = 0;
+  int          address_lag_left = 0;
+  int          data_lag_left = 0;
 
   logic [15:0] read_address [0:TICKETS-1];
   int          read_state [0:TICKETS-1];
@@ -274,6 +281,7 @@ module harrier_acl_tb;
   logic [31:0] read_data [0:TICKETS-1];
   longint      read_taken_cycle [0:TICKETS-1];
   longint      read_answer_cycle [0:TICKETS-1];
+  longint      read_offer_cycle [0:TICKETS-1];
   int          read_posted = 0;
   int          read_queue [$];
   int          read_in_flight [$];
@@ -755,11 +763,17 @@ module harrier_acl_tb;
       offer_w_done = 1'b1;
     end
     if (write_offering && offer_aw_done && offer_w_done) begin
+      if (axi_armed && write_in_flight.size() > 0) begin
+        error("a second write was taken before the first was answered");
+      end
       write_taken_cycle[write_offer % TICKETS] = cycle;
       write_in_flight.push_back(write_offer);
       write_offering = 1'b0;
     end
     if (ar_fire && read_offering) begin
+      if (axi_armed && read_in_flight.size() > 0) begin
+        error("a second read was taken before the first was answered");
+      end
       read_taken_cycle[read_offer % TICKETS] = cycle;
       ready_at_handshake = hdr_ready === 1'b1;
       read_in_flight.push_back(read_offer);
@@ -775,6 +789,12 @@ module harrier_acl_tb;
       end
       if (s_axi_rvalid === 1'b1 && read_in_flight.size() == 0) begin
         error("read response without a request");
+      end
+      if (s_axi_bvalid === 1'b1 && s_axi_rvalid === 1'b1) begin
+        error("write and read responses valid together");
+      end
+      if (r_fire && write_in_flight.size() > 0) begin
+        error("read answered while a write taken before or with it is unanswered");
       end
       if (b_held && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_held_resp)) begin
         error("write response changed before it was taken");
@@ -1018,6 +1038,14 @@ module harrier_acl_tb;
       if (offer_w_done) begin
         s_axi_wvalid = 1'b0;
       end
+      if (address_lag_left > 0) begin
+        address_lag_left--;
+        s_axi_awvalid = address_lag_left == 0;
+      end
+      if (data_lag_left > 0) begin
+        data_lag_left--;
+        s_axi_wvalid = data_lag_left == 0;
+      end
       if (aresetn !== 1'b1) begin
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
@@ -1033,13 +1061,16 @@ module harrier_acl_tb;
       s_axi_wdata = 'x;
       s_axi_wstrb = 'x;
     end
-    if (write_queue.size() > 0 && aresetn === 1'b1) begin
+    if (write_queue.size() > 0 && aresetn === 1'b1 && cycle != aresetn_release_cycle) begin
       write_offer = write_queue.pop_front();
+      write_offer_cycle[write_offer % TICKETS] = cycle;
       s_axi_awaddr = write_address[write_offer % TICKETS];
       s_axi_wdata = write_value[write_offer % TICKETS];
       s_axi_wstrb = 4'(random_below(16));
-      s_axi_awvalid = 1'b1;
-      s_axi_wvalid = 1'b1;
+      address_lag_left = write_address_lag;
+      data_lag_left = write_data_lag;
+      s_axi_awvalid = write_address_lag == 0;
+      s_axi_wvalid = write_data_lag == 0;
       offer_aw_done = 1'b0;
       offer_w_done = 1'b0;
       write_offering = 1'b1;
@@ -1059,8 +1090,9 @@ module harrier_acl_tb;
     if (source_x_idle) begin
       s_axi_araddr = 'x;
     end
-    if (read_queue.size() > 0 && aresetn === 1'b1) begin
+    if (read_queue.size() > 0 && aresetn === 1'b1 && cycle != aresetn_release_cycle) begin
       read_offer = read_queue.pop_front();
+      read_offer_cycle[read_offer % TICKETS] = cycle;
       s_axi_araddr = read_address[read_offer % TICKETS];
       s_axi_arvalid = 1'b1;
       read_offering = 1'b1;
@@ -1089,6 +1121,7 @@ module harrier_acl_tb;
     write_resp[ticket % TICKETS] = 2'bxx;
     write_taken_cycle[ticket % TICKETS] = -1;
     write_answer_cycle[ticket % TICKETS] = -1;
+    write_offer_cycle[ticket % TICKETS] = -1;
     write_queue.push_back(ticket);
     return ticket;
   endfunction
@@ -1103,6 +1136,7 @@ module harrier_acl_tb;
     read_data[ticket % TICKETS] = 'x;
     read_taken_cycle[ticket % TICKETS] = -1;
     read_answer_cycle[ticket % TICKETS] = -1;
+    read_offer_cycle[ticket % TICKETS] = -1;
     read_queue.push_back(ticket);
     return ticket;
   endfunction
@@ -1481,7 +1515,7 @@ module harrier_acl_tb;
     if (address == REG_CTRL) begin
       ctrl_enable = value[0];
       if (!value[0]) begin
-        hdr_ready_must_be_low = 1'b0;
+        hdr_ready_must_be_low = 1'b1;
       end
     end else if (address == REG_STATUS) begin
       if (value[2]) begin
@@ -1966,6 +2000,7 @@ module harrier_acl_tb;
 
   function automatic void rst_n_rise();
     rst_n = 1'b1;
+    rst_release_cycle = cycle;
     rst_release_aclk_edges = 0;
   endfunction
 
@@ -1982,6 +2017,7 @@ module harrier_acl_tb;
 
   function automatic void aresetn_rise();
     aresetn = 1'b1;
+    aresetn_release_cycle = cycle;
     aresetn_release_aclk_edges = 0;
   endfunction
 
@@ -2003,6 +2039,21 @@ module harrier_acl_tb;
     end
     aresetn_rise();
   endtask
+
+  // aresetn alone for its minimum length, from any clk falling edge
+  task automatic pulse_aresetn_clk();
+    @(negedge clk);
+    aresetn_fall();
+    idle_cycles(8);
+    aresetn_rise();
+  endtask
+
+  // the request was offered at the first AXI drive point after the reset pin rose
+  function automatic void check_first_offer(longint offered, longint released, string what);
+    if (offered < released || offered > released + 2) begin
+      error($sformatf("%s offered at cycle %0d, not in the first aclk cycle after the reset pin rose at cycle %0d", what, offered, released));
+    end
+  endfunction
 
   // both resets, at their minimum lengths, with a small offset between them
   task automatic pulse_both(input int offset);
@@ -2269,7 +2320,11 @@ module harrier_acl_tb;
     longint window_start;
     longint window_cycles;
     longint accepted_start;
+    longint results_start;
     real rate;
+    real completed_rate;
+    real load_accepted;
+    real load_completed;
 
     standard_setup(48, 3, 6, 0, 16);
 
@@ -2280,11 +2335,16 @@ module harrier_acl_tb;
     latency_max = 0;
     $display("FIGURE workload_start_ns %0.1f", $realtime);
     window_start = cycle;
+    accepted_start = accepted_count;
+    results_start = result_count;
     while (cycle - window_start < 12000) begin
       random_table_change(1'b0);
       idle_cycles(random_below(40));
     end
     $display("FIGURE workload_end_ns %0.1f", $realtime);
+    window_cycles = cycle - window_start;
+    load_accepted = 100.0 * real'(accepted_count - accepted_start) / real'(window_cycles);
+    load_completed = 100.0 * real'(result_count - results_start) / real'(window_cycles);
     idle_cycles(40);
 
     // saturation: a key offered at every edge, no chains and no table traffic
@@ -2292,18 +2352,26 @@ module harrier_acl_tb;
     idle_cycles(40);
     hdr_ready_must_be_high = 1'b1;
     accepted_start = accepted_count;
+    results_start = result_count;
     window_start = cycle;
     idle_cycles(2000);
     window_cycles = cycle - window_start;
     rate = 100.0 * real'(accepted_count - accepted_start) / real'(window_cycles);
+    completed_rate = 100.0 * real'(result_count - results_start) / real'(window_cycles);
     hdr_ready_must_be_high = 1'b0;
     measure_latency = 1'b0;
     idle_cycles(40);
     stop_keys();
+    $display("FIGURE load_accepted_pct %0.1f", load_accepted);
+    $display("FIGURE load_completed_pct %0.1f", load_completed);
     $display("FIGURE lookup_rate_pct %0.1f", rate);
+    $display("FIGURE completed_rate_pct %0.1f", completed_rate);
     $display("FIGURE latency_cycles %0d", latency_max);
     if (rate < 100.0) begin
       error($sformatf("lookup rate %0.1f%% under saturation", rate));
+    end
+    if (completed_rate < 100.0) begin
+      error($sformatf("result rate %0.1f%% under saturation", completed_rate));
     end
     if (latency_max == 0) begin
       error("no unchained key was measured");
@@ -3032,7 +3100,11 @@ module harrier_acl_tb;
     source_mode = SOURCE_RANDOM;
     idle_cycles(100 + random_below(50));
     pulse_rst_n();
+    if (hdr_valid !== 1'b1) begin
+      error("no header offered in the first cycle after rst_n");
+    end
     plain_read(REG_STATUS, value, resp, dropped);
+    check_first_offer(read_offer_cycle[(read_posted - 1) % TICKETS], rst_release_cycle, "STATUS read after rst_n");
     if (resp !== RESP_OKAY || value[2] !== 1'b1 || value[8] !== 1'b0) begin
       error($sformatf("STATUS after rst_n reads %08h with response %0d", value, resp));
     end
@@ -3128,6 +3200,7 @@ module harrier_acl_tb;
 
     // an access in the first aclk cycle after the release waits for the engine
     plain_read(REG_CTRL, value, resp, dropped);
+    check_first_offer(read_offer_cycle[(read_posted - 1) % TICKETS], aresetn_release_cycle, "CTRL read after aresetn");
     if (ready_low_count < slots) begin
       error($sformatf("AXI ready rose after aresetn with %0d of the command's %0d slots seen", ready_low_count, slots));
     end
@@ -3152,7 +3225,8 @@ module harrier_acl_tb;
     reg_check(REG_DEFAULT_ACTION);
   endtask
 
-  // aresetn in each clk cycle of one register write or read
+  // aresetn from each clk cycle of one register write or read, so that both of
+  // its synchronizers see it in every phase
   task automatic aresetn_in_each_cycle(input bit write);
     logic [31:0] value;
     logic [1:0] resp;
@@ -3172,7 +3246,7 @@ module harrier_acl_tb;
     for (int delay = 0; delay <= length + 2; delay++) begin
       ticket = write ? write_post(REG_DATA + 8, 32'h5A00_0000 | delay) : read_post(REG_ID);
       idle_cycles(delay);
-      pulse_aresetn();
+      pulse_aresetn_clk();
       if (write) begin
         write_wait(ticket);
       end else begin
@@ -3202,6 +3276,7 @@ module harrier_acl_tb;
     hdr_ready_must_be_high = 1'b1;
     pulse_aresetn();
     plain_read(REG_STATUS, value, resp, dropped);
+    check_first_offer(read_offer_cycle[(read_posted - 1) % TICKETS], aresetn_release_cycle, "STATUS read after aresetn");
     if (resp !== RESP_OKAY || value[2] !== 1'b0) begin
       error($sformatf("STATUS after aresetn reads %08h with response %0d", value, resp));
     end
@@ -3329,6 +3404,268 @@ module harrier_acl_tb;
 
     both_in_each_cycle(1'b1);
     both_in_each_cycle(1'b0);
+  endtask
+
+  // The clk domain starts from the simulator's start state and is reset once, by
+  // rst_n alone at its minimum length. aresetn alone has cleared the front end
+  // before that, and a header is offered at every edge throughout.
+  task automatic test_reset_clk_start();
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit dropped;
+
+    source_load = 100;
+    source_mode = SOURCE_RANDOM;
+    idle_cycles(4 + random_below(4));
+    pulse_aresetn();
+    idle_cycles(20 + random_below(8));
+
+    // rst_n alone for 8 cycles. The checks start at the third aclk edge, where the
+    // readies fall, and after the sixth clk edge, where the results are cleared.
+    // Until then the outputs follow the unreset clk domain.
+    @(negedge clk);
+    rst_n_fall();
+    idle_cycles(6);
+    armed = 1'b1;
+    axi_armed = 1'b1;
+    idle_cycles(2);
+    rst_n_rise();
+    if (hdr_valid !== 1'b1) begin
+      error("no header offered in the first cycle after rst_n");
+    end
+
+    // a read in the first aclk cycle after it waits for the readies
+    plain_read(REG_STATUS, value, resp, dropped);
+    check_first_offer(read_offer_cycle[(read_posted - 1) % TICKETS], rst_release_cycle, "STATUS read after rst_n");
+    if (dropped || resp !== RESP_OKAY || value[2] !== 1'b1 || value[8] !== 1'b0) begin
+      error($sformatf("STATUS after rst_n from the start state reads %08h with response %0d", value, resp));
+    end
+    read_identity();
+    reset_values();
+
+    // the block works from here
+    reg_write(REG_STATUS, 32'h4);
+    init_tables();
+    random_config();
+    populate(16, 2, 4, 1, 16);
+    enable();
+    idle_cycles(300);
+    stop_keys();
+  endtask
+
+  // The aclk domain starts from the simulator's start state and is reset once, by
+  // aresetn alone at its minimum length, after rst_n alone has cleared the clk domain.
+  task automatic test_reset_axi_start();
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit dropped;
+
+    source_load = 100;
+    source_mode = SOURCE_RANDOM;
+    idle_cycles(4 + random_below(4));
+    @(negedge clk);
+    rst_n_fall();
+    idle_cycles(6);
+    armed = 1'b1;
+    idle_cycles(2);
+    rst_n_rise();
+    idle_cycles(10 + random_below(8));
+
+    // aresetn alone for 4 aclk cycles, with the AXI checks on once the front end is cleared
+    aclk_step();
+    aresetn_fall();
+    for (int k = 0; k < 4; k++) begin
+      aclk_step();
+    end
+    axi_armed = 1'b1;
+    aresetn_rise();
+
+    plain_read(REG_STATUS, value, resp, dropped);
+    check_first_offer(read_offer_cycle[(read_posted - 1) % TICKETS], aresetn_release_cycle, "STATUS read after aresetn");
+    if (dropped || resp !== RESP_OKAY || value[2] !== 1'b0 || value[8] !== 1'b0) begin
+      error($sformatf("STATUS after aresetn from the start state reads %08h with response %0d", value, resp));
+    end
+    read_identity();
+    reset_values();
+
+    init_tables();
+    random_config();
+    populate(16, 2, 4, 1, 16);
+    enable();
+    idle_cycles(300);
+    stop_keys();
+  endtask
+
+  // every register that rst_n clears
+  task automatic reset_values();
+    reg_check(REG_CTRL);
+    reg_check(REG_CMD);
+    reg_check(REG_DEFAULT_ACTION);
+    for (int i = 0; i < key_bytes; i++) begin
+      reg_check(REG_KEY_OFFSET + 16'(4 * i));
+    end
+    for (int j = 0; j < index_bits; j++) begin
+      reg_check(REG_INDEX_BIT + 16'(4 * j));
+    end
+    read_data_registers();
+    ecc_counters();
+  endtask
+
+  // one register write and one read to the same register, with the write's address or
+  // data offered some cycles after the read
+  task automatic write_beside_read(input int address_lag, input int data_lag);
+    logic [31:0] value;
+    logic [1:0] expected;
+    int write_ticket;
+    int read_ticket;
+
+    value = random32();
+    model_begin_write(REG_DEFAULT_ACTION, value, expected);
+    write_address_lag = address_lag;
+    write_data_lag = data_lag;
+    write_ticket = write_post(REG_DEFAULT_ACTION, value);
+    read_ticket = read_post(REG_DEFAULT_ACTION);
+    write_wait(write_ticket);
+    read_wait(read_ticket);
+    write_address_lag = 0;
+    write_data_lag = 0;
+    model_finish_write(write_ticket, REG_DEFAULT_ACTION, value, expected);
+    if (read_taken_cycle[read_ticket % TICKETS] >= write_taken_cycle[write_ticket % TICKETS]) begin
+      error($sformatf("read taken at cycle %0d, not before the write completed at cycle %0d",
+                      read_taken_cycle[read_ticket % TICKETS], write_taken_cycle[write_ticket % TICKETS]));
+    end
+    if (read_resp[read_ticket % TICKETS] !== RESP_OKAY || read_data[read_ticket % TICKETS] !== value ||
+        read_answer_cycle[read_ticket % TICKETS] <= write_answer_cycle[write_ticket % TICKETS]) begin
+      error($sformatf("read beside a write with lags %0d and %0d: %08h response %0d at cycle %0d, write %08h answered at cycle %0d",
+                      address_lag, data_lag, read_data[read_ticket % TICKETS], read_resp[read_ticket % TICKETS],
+                      read_answer_cycle[read_ticket % TICKETS], value, write_answer_cycle[write_ticket % TICKETS]));
+    end
+  endtask
+
+  // clear an error counter while every cycle counts an event, then read it
+  task automatic clear_while_counting(input logic [15:0] address, output logic [31:0] value);
+    int write_ticket;
+    int read_ticket;
+    longint bound;
+    write_ticket = write_post(address, random32());
+    write_wait(write_ticket);
+    read_ticket = read_post(address);
+    read_wait(read_ticket);
+    value = read_data[read_ticket % TICKETS];
+    bound = read_answer_cycle[read_ticket % TICKETS] - write_taken_cycle[write_ticket % TICKETS];
+    if (write_resp[write_ticket % TICKETS] !== RESP_OKAY || read_resp[read_ticket % TICKETS] !== RESP_OKAY ||
+        value == 0 || longint'(value) > bound) begin
+      error($sformatf("counter %04h cleared under lookups reads %0d with responses %0d and %0d, at most %0d cycles after the clear",
+                      address, value, write_resp[write_ticket % TICKETS], read_resp[read_ticket % TICKETS], bound));
+    end
+  endtask
+
+  task automatic test_ordering();
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [1:0] resp;
+    logic [1:0] expected;
+    bit dropped;
+    int write_ticket;
+    int read_ticket;
+    int address;
+    int slice;
+    int bucket;
+    int entry;
+    int rule;
+    bit [31:0] index_data;
+    bit [31:0] action_data;
+
+    standard_setup(16, 2, 4, 0, 16);
+    source_load = 100;
+    source_mode = SOURCE_RANDOM;
+    idle_cycles(40);
+
+    // a read taken beside a write that is still missing its data or its address
+    for (int lag = 1; lag <= 3; lag += 2) begin
+      write_beside_read(0, lag);
+      write_beside_read(lag, 0);
+    end
+
+    // a write offered while a read is out: the read returns the old value
+    old_value = default_action;
+    value = random32();
+    read_ticket = read_post(REG_DEFAULT_ACTION);
+    waiting_for = "the read to be taken";
+    while (read_taken_cycle[read_ticket % TICKETS] < 0) begin
+      @(negedge clk);
+    end
+    model_begin_write(REG_DEFAULT_ACTION, value, expected);
+    write_ticket = write_post(REG_DEFAULT_ACTION, value);
+    read_wait(read_ticket);
+    write_wait(write_ticket);
+    model_finish_write(write_ticket, REG_DEFAULT_ACTION, value, expected);
+    if (read_data[read_ticket % TICKETS] !== old_value ||
+        write_taken_cycle[write_ticket % TICKETS] <= read_answer_cycle[read_ticket % TICKETS]) begin
+      error($sformatf("write behind a read: read %08h (old %08h) answered at cycle %0d, write taken at cycle %0d",
+                      read_data[read_ticket % TICKETS], old_value, read_answer_cycle[read_ticket % TICKETS],
+                      write_taken_cycle[write_ticket % TICKETS]));
+    end
+
+    // no key is taken once a write of CTRL.ENABLE = 0 is answered
+    reg_write(REG_CTRL, 32'h0);
+    idle_cycles(60);
+    enable();
+    idle_cycles(40);
+    stop_keys();
+
+    // every key reads an index word and an action word with one flipped bit each
+    address = random_below(2048);
+    slice = random_below(4);
+    bucket = random_below(64);
+    entry = random_below(entries);
+    rule = rule_number(slice, bucket, entry);
+    action_data = random32();
+    rule_write(slice, bucket, entry, '0, '0, 4095, 1'b1, action_data);
+    raw_write(TABLE_ACTION, rule / 2048, rule % 2048, flipped(ecc_encode(action_data), random_below(code_bits)));
+    index_data = random32() & 32'h3F3F_3F3F;
+    index_data[8*slice +: 6] = 6'(bucket);
+    raw_write(TABLE_INDEX, 0, address, flipped(ecc_encode(index_data), random_below(code_bits)));
+    active_addresses = '{address};
+    source_target = 100;
+    source_mode = SOURCE_RANDOM;
+
+    // 65,535 and more events: the counters stay at their limit
+    idle_cycles(COUNTER_MAX + 200);
+    reg_check(REG_ECC);
+    reg_check(REG_ECC + 16'(16 * (1 + rule / 2048)));
+    reg_check(REG_ECC + 8);
+    if (ecc_corrected[0] != COUNTER_MAX || ecc_corrected[1 + rule / 2048] != COUNTER_MAX) begin
+      error($sformatf("bench counted %0d and %0d events, not the limit", ecc_corrected[0], ecc_corrected[1 + rule / 2048]));
+    end
+
+    // A clear meets an event in its cycle: from the limit, and again at a low count.
+    // Had the event won, the count from before the clear would still be there.
+    ecc_known[0] = 1'b0;
+    clear_while_counting(REG_ECC, value);
+    clear_while_counting(REG_ECC, value);
+    plain_write(REG_ECC + 8, 32'h0, resp, dropped);
+    idle_cycles(4);
+    plain_read(REG_ECC + 8, value, resp, dropped);
+    if (resp !== RESP_OKAY || value !== {1'b1, 20'b0, 11'(address)}) begin
+      error($sformatf("ECC_LAST cleared under lookups reads %08h with response %0d", value, resp));
+    end
+    stop_keys();
+    plain_read(REG_ECC, value, resp, dropped);
+    ecc_corrected[0] = int'(value);
+    ecc_known[0] = 1'b1;
+    ecc_counters();
+
+    // table and configuration writes while chained keys hold hdr_ready low
+    active_addresses.delete();
+    index_fill(12, 3);
+    source_target = 90;
+    source_mode = SOURCE_RANDOM;
+    for (int k = 0; k < 20; k++) begin
+      random_table_change(1'b1);
+    end
+    stop_keys();
+    ecc_counters();
   endtask
 
   task automatic register_checks();
@@ -3715,12 +4052,36 @@ module harrier_acl_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "reset_clk_start") begin
+      test_reset_clk_start();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_axi_start") begin
+      test_reset_axi_start();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ordering") begin
+      test_ordering();
+      finish_run();
+    end
+  end
+
+  initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
 
-    // every run but reset_both starts in reset
-    rst_n = (test_name == "reset_both");
-    aresetn = (test_name == "reset_both");
+    // every run but reset_both and the two start runs starts in reset
+    rst_n = (test_name == "reset_both" || test_name == "reset_clk_start" || test_name == "reset_axi_start");
+    aresetn = rst_n;
     hdr_valid = 1'b0;
     hdr_key = '0;
     pkt_wr_in = '0;
@@ -3772,7 +4133,8 @@ module harrier_acl_tb;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
-      "workload", "chains", "updates", "ecc", "reset_clk", "reset_axi", "reset_both", "init": begin
+      "workload", "chains", "updates", "ecc", "reset_clk", "reset_axi", "reset_both", "init",
+      "reset_clk_start", "reset_axi_start", "ordering": begin
         watchdog_limit = 200000;
       end
       "slice_access": watchdog_limit = 1000000;
