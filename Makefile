@@ -137,8 +137,9 @@ route-slice: $(SLICE_BUILD)/final.def
 eco-slice: $(SLICE_BUILD)/final.def
 
 # The ECO's margins cover the difference to sign-off's own extraction, which read the
-# routed slice 6.9 ps worse in setup at SS and 3.4 ps worse in hold at FF
-SLICE_ECO_SETUP_MARGIN := 10
+# routed slice 6.9 ps worse in setup at SS and 3.4 ps worse in hold at FF. After an ECO
+# with 10 ps of setup margin, sign-off still read -1.1 ps on an input path.
+SLICE_ECO_SETUP_MARGIN := 20
 SLICE_ECO_HOLD_MARGIN := 10
 
 $(SLICE_BUILD)/route.def: $(SLICE_BUILD)/grt.def
@@ -172,9 +173,14 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def
 # parasitics
 SLICE_VIEWS := $(SLICE_BUILD)/abstract
 
-# The abstract keeps the real shapes within 5 um of the edge, where the top reaches the
-# pins across the open pin-access band, and closes each used layer further in
+# The abstract keeps the real M5 shapes within 5 um of the north edge, where the top
+# reaches the pins across the open pin-access band, and closes the other layers and the
+# rest of M5. With the real shapes along every edge, the top's global router took the
+# gaps there for tracks and sent bus wires 20 um off their columns; with all layers open
+# along the pin edge, it ran the west logic's wires along it inside the slice.
 SLICE_ABSTRACT_LEF_ARGS := -bloat_factor 1 -edge_detail 5
+SLICE_ABSTRACT_OPEN := ABSTRACT_OPEN_NORTH=5 ABSTRACT_PIN_LAYERS=M5 \
+  ABSTRACT_CLOSED_LAYERS="M1 M2 M3 M4 M6" ABSTRACT_PIN_CLEARANCE=0.08
 
 views-slice: $(SLICE_VIEWS)/acl_slice.lef $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef
 
@@ -185,7 +191,7 @@ $(SLICE_VIEWS)/acl_slice.lef: $(SLICE_BUILD)/final.def flow/common/abstract.tcl 
 	  DB_FILE=$(SLICE_RESULTS)/6_final.odb SPEF_FILE=$(SLICE_RESULTS)/6_final.spef \
 	  LIB_FILES="$$libs" CORNER=$$corner SDC_FILE=constraints/acl_slice.func.sdc RC_FILE=$(KIT_DIR)/setRC.tcl \
 	  NO_DRIVING_CELL=1 CLOCK_TREE_BUILT=1 \
-	  ABSTRACT_LEF_ARGS="$(SLICE_ABSTRACT_LEF_ARGS)" LEF_FILE=$@ LIB_FILE=$(@D)/acl_slice_$$corner.lib \
+	  ABSTRACT_LEF_ARGS="$(SLICE_ABSTRACT_LEF_ARGS)" $(SLICE_ABSTRACT_OPEN) LEF_FILE=$@ LIB_FILE=$(@D)/acl_slice_$$corner.lib \
 	  $(PNR_RUN) flow/common/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 \
 	    || (tail -20 $(@D)/abstract_$$corner.log; exit 1); \
 	done

@@ -68,16 +68,17 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(ACL_COMMON)/post_place_repair.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-# Clock tree: LVT buffers only, for about 280 ps of insertion inside the slice, and
-# skew bounded, or the tree builder spends it on timing. The product rule gives the
+# Clock tree: SLVT buffers only, and skew bounded, or the tree builder spends it on
+# timing. With LVT buffers the latest register sat 392 ps behind the pin, and the top's
+# H reaches the slice pins at about 285 ps, 27 ps over the insertion limit of 650 ps. The product rule gives the
 # trunks double spacing, so the tree itself applies no rule. The SRAMs are taken off
 # the clock before the tree and hung on the register tree after it. Port budgets then
 # follow the tree, so the hook sources the constraints again before timing repair.
 # Clock gates may be copied: a gate whose registers spread over the channel (the
 # channel heads, the priority and order registers) then gets one copy a cluster,
 # placed beside it, and clocked late instead of leading a subtree of its own.
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx12f_ASAP7_75t_L -no_inverters -max_skew 40 -max_sink_slew 70 \
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx12f_ASAP7_75t_SL -no_inverters -max_skew 40 -max_sink_slew 70 \
   -apply_ndr none -clone_clock_gates
 export PRE_CTS_TCL = $(ACL_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(ACL_FLOW)/cts_post.tcl
