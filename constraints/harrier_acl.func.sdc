@@ -10,13 +10,14 @@ set_clock_uncertainty -setup 43 [get_clocks aclk]
 set_clock_uncertainty -hold 8 [get_clocks aclk]
 
 # aclk comes from the chip's clock unit as clk divided by two, but both reach this block as
-# ports, which may be up to 20 ps apart. That offset is added to the larger of the two
-# uncertainties on every path between the clocks.
-set port_offset 20
-foreach {from to} {clk aclk aclk clk} {
-  set_clock_uncertainty -setup [expr {43 + $port_offset}] -from [get_clocks $from] -to [get_clocks $to]
-  set_clock_uncertainty -hold [expr {8 + $port_offset}] -from [get_clocks $from] -to [get_clocks $to]
-}
+# ports, whose rising edges may be up to 30 ps apart either way (derived in the integration
+# notes, Clocks). The offset is added to the capturing clock's own uncertainty on every
+# path between the clocks.
+set port_offset 30
+set_clock_uncertainty -setup [expr {21 + $port_offset}] -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold [expr {8 + $port_offset}] -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -setup [expr {43 + $port_offset}] -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold [expr {8 + $port_offset}] -from [get_clocks clk] -to [get_clocks aclk]
 
 # test inputs held
 set_case_analysis 0 [get_ports scan_en]
@@ -100,8 +101,9 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # resets
-# rst_n and aresetn are asynchronous inputs. Each reaches only the first stage of its own
-# two-flop synchronizer and the AND gates in front of the ready outputs, so the bound keeps
-# the wire short enough to settle within half a clk cycle, and hold is meaningless on it.
+# rst_n and aresetn are asynchronous to both clocks. Each reaches only the first stages of
+# its two synchronizers, one in each clock domain. The bound keeps both wires within half a
+# clk cycle, so that both domains see a change of the pin within the same clk cycle or the
+# next, which the minimum reset lengths count on. Hold means nothing on them.
 set_max_delay 357 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]

@@ -8,8 +8,8 @@ create_clock -name aclk -period 5000 -waveform {0 2500} [get_ports aclk]
 set_clock_uncertainty -setup 150 [get_clocks {clk aclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk aclk}]
 
-# The 20 ps allowed between the clk and aclk ports is added on paths between the clocks.
-set port_offset 20
+# The 30 ps allowed between the clk and aclk ports is added on paths between the clocks.
+set port_offset 30
 foreach {from to} {clk aclk aclk clk} {
   set_clock_uncertainty -setup [expr {150 + $port_offset}] -from [get_clocks $from] -to [get_clocks $to]
   set_clock_uncertainty -hold [expr {8 + $port_offset}] -from [get_clocks $from] -to [get_clocks $to]
