@@ -42,8 +42,8 @@ TARGETS_SRAM_2048X39_W := 1.0e-3
 TARGETS_STUB_MAX_UM := 2
 
 TARGETS_PHONY := targets targets-utilization targets-slvt targets-flat targets-ir targets-rules \
-  test-targets test-targets-utilization test-targets-slvt test-targets-flat test-targets-ir \
-  test-targets-rules
+  compliance test-targets test-targets-utilization test-targets-slvt test-targets-flat test-targets-ir \
+  test-targets-rules test-compliance
 .PHONY: $(TARGETS_PHONY)
 $(TARGETS_PHONY): override THREADS = 4
 
@@ -131,19 +131,43 @@ targets-ir:
 
 # ---------------------------------------------------------------- product rules
 
-targets-rules:
-	mkdir -p $(TARGETS_BUILD)
+# The compliance report: each product rule at each level, and each rule that the build
+# applies against the kit. Every run goes to build/compliance, and the two levels'
+# reports are joined in product_rules.txt.
+COMPLIANCE_BUILD := build/compliance
+COMPLIANCE_REPORT := $(COMPLIANCE_BUILD)/product_rules.txt
+COMPLIANCE_LEVELS := acl_slice harrier_acl
+
+TARGETS_RULES_KIT = FLOW_RULES=flow/common/product_rules.tcl KIT_CONFIG=$(KIT_DIR)/config.mk \
+  KIT_TRACKS=$(KIT_DIR)/openRoad/make_tracks.tcl STUB_MAX_UM=$(TARGETS_STUB_MAX_UM)
+TARGETS_RULES_acl_slice = LEVEL=acl_slice DEF_FILE=$(TARGETS_SLICE_DEF) LEF_FILES="$(TARGETS_SLICE_LEFS)" \
+  CLOCK_PORTS=clk CLOCK_LAYERS="M5 M6" PARTITIONS= RESERVE_LAYER= \
+  LEVEL_CONFIG=flow/acl_slice/config.mk FLOW_DIR=flow/acl_slice $(TARGETS_RULES_KIT)
+TARGETS_RULES_harrier_acl = LEVEL=harrier_acl DEF_FILE=$(TARGETS_TOP_DEF) LEF_FILES="$(TARGETS_TOP_LEFS)" \
+  CLOCK_PORTS="clk aclk" CLOCK_LAYERS="M5 M6 M7" PARTITIONS=acl_slice RESERVE_LAYER=M7 \
+  LEVEL_CONFIG=flow/harrier_acl/config.mk FLOW_DIR=flow/harrier_acl $(TARGETS_RULES_KIT)
+
+targets-rules: compliance
+
+# A level whose check stops before its report is written gets a failing line instead
+compliance:
+	mkdir -p $(COMPLIANCE_BUILD)
+	rm -f $(COMPLIANCE_BUILD)/product_rules_*.txt $(COMPLIANCE_REPORT)
 	status=0; \
-	LEVEL=acl_slice DEF_FILE=$(TARGETS_SLICE_DEF) LEF_FILES="$(TARGETS_SLICE_LEFS)" \
-	CLOCK_PORT=clk CLOCK_LAYERS="M5 M6" STUB_MAX_UM=$(TARGETS_STUB_MAX_UM) PARTITIONS= RESERVE_LAYER= \
-	REPORT_FILE=$(TARGETS_BUILD)/product_rules_acl_slice.txt \
-	$(PNR_RUN) $(TARGETS_SCRIPTS)/product_rules.tcl > $(TARGETS_BUILD)/product_rules_acl_slice.log 2>&1 || status=1; \
-	$(call targets_show,$(TARGETS_BUILD)/product_rules_acl_slice.log); \
-	LEVEL=harrier_acl DEF_FILE=$(TARGETS_TOP_DEF) LEF_FILES="$(TARGETS_TOP_LEFS)" \
-	CLOCK_PORT=clk CLOCK_LAYERS="M5 M6 M7" STUB_MAX_UM=$(TARGETS_STUB_MAX_UM) PARTITIONS=acl_slice RESERVE_LAYER=M7 \
-	REPORT_FILE=$(TARGETS_BUILD)/product_rules_harrier_acl.txt \
-	$(PNR_RUN) $(TARGETS_SCRIPTS)/product_rules.tcl > $(TARGETS_BUILD)/product_rules_harrier_acl.log 2>&1 || status=1; \
-	$(call targets_show,$(TARGETS_BUILD)/product_rules_harrier_acl.log); \
+	$(foreach level,$(COMPLIANCE_LEVELS), \
+	$(TARGETS_RULES_$(level)) REPORT_FILE=$(COMPLIANCE_BUILD)/product_rules_$(level).txt \
+	$(PNR_RUN) $(TARGETS_SCRIPTS)/product_rules.tcl > $(COMPLIANCE_BUILD)/product_rules_$(level).log 2>&1 || status=1; \
+	$(call targets_show,$(COMPLIANCE_BUILD)/product_rules_$(level).log); \
+	if [ -s $(COMPLIANCE_BUILD)/product_rules_$(level).txt ]; then \
+	  cat $(COMPLIANCE_BUILD)/product_rules_$(level).txt >> $(COMPLIANCE_REPORT); \
+	else \
+	  echo "$(level): FAIL, no report, see $(COMPLIANCE_BUILD)/product_rules_$(level).log" >> $(COMPLIANCE_REPORT); \
+	  status=1; \
+	fi; \
+	echo >> $(COMPLIANCE_REPORT);) \
+	if [ $$status -eq 0 ]; then echo "compliance: PASS" >> $(COMPLIANCE_REPORT); \
+	else echo "compliance: FAIL" >> $(COMPLIANCE_REPORT); fi; \
+	echo "report: $(COMPLIANCE_REPORT)"; tail -1 $(COMPLIANCE_REPORT); \
 	exit $$status
 
 # ---------------------------------------------------------------- the scripts on altered copies
@@ -170,6 +194,12 @@ test-targets-ir:
 	$(TARGETS_IR_SLICE) tests/targets_ir.sh $(TARGETS_IR)/u_slice0 $(TARGETS_TESTS)/ir "$(PNR_RUN)" "$(PYTHON)" \
 	  $(TARGETS_IR_MAX_PCT)
 
-test-targets-rules:
-	tests/targets_rules.sh $(TARGETS_SLICE_DEF) $(TARGETS_TESTS)/rules "$(PNR_RUN)" "$(TARGETS_SLICE_LEFS)" \
-	  $(TARGETS_STUB_MAX_UM)
+# one altered database or setting per rule, at each level
+test-targets-rules: test-compliance
+
+test-compliance:
+	status=0; \
+	$(foreach level,$(COMPLIANCE_LEVELS), \
+	$(TARGETS_RULES_$(level)) tests/targets_rules.sh $(COMPLIANCE_BUILD)/tests/$(level) "$(PNR_RUN)" "$(PYTHON)" \
+	  || status=1;) \
+	exit $$status
