@@ -35,10 +35,16 @@ signoff_lane() {
   step mutants-top make mutants-top
   step coverage-slice make coverage-slice
   step coverage-top make coverage-top
+  step bench-resets make -k bench-resets
+  step bench-ordering make bench-ordering
   after place-slice
   step early-slice make early-slice
   after place-top
   step early-top make early-top
+  step feed-points make feed-points-check
+  step feed-points-fails make test-feed-points
+  after gds-slice
+  step utilization-fails make test-targets-utilization
 }
 
 flow_lane() {
