@@ -9,6 +9,7 @@ include tools/scanshift.mk
 include tools/bench.mk
 include targets.mk
 include feedpoints.mk
+include handoff.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_SDC_DIR := /opt/signoff
