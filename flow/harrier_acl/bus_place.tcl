@@ -173,7 +173,8 @@ set columns [dict get [bus_columns $block [llength $inputs]] bits]
 # Flops take three rows, so that each stands three columns (1.536 um) from the next in its
 # row, room for an SDFHx1 and its padding. The wire drivers come next: in the south rank
 # the one for the wire across the spine, which needs no SLVT, in one row, and in the north
-# rank the one for the wire over the slice, up to 0.97 um wide, in two.
+# rank the one for the wire over the slice, up to 0.97 um wide, in two. BUFx24 in four
+# rows crowded the strip's via stacks, and global routing overflowed there.
 set lanes 3
 set long_nets {}
 set rank_flops {}

@@ -78,7 +78,7 @@ export POST_PDN_TCL = $(TOP_FLOW)/supply_pins.tcl
 # The bus cells and then the chains are placed after the first global placement.
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_pre.tcl
-export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
+export BUFFER_PORTS_ARGS = -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
 export TOP_RESET_PORTS = rst_n aresetn
 
@@ -100,10 +100,14 @@ export MAX_ROUTING_LAYER = M7
 # it on timing. The tree is built for the spine's registers alone, with the SRAMs hung on
 # it afterwards. The slice clock pins then get an H of SLVT inverters of their own from
 # the port, and the register tree is delayed behind it until the spine's registers meet
-# the slices' mean register arrival. That lies TOP_SLICE_INSERTION behind the slice pin,
-# 346 ps in the slice's routed report at SS with the 5% late derate, which the hook's
-# arrivals carry too. The slices' latest registers sit 399 ps behind the pin, so the pins
-# must be clocked within about 250 ps for the insertion limit of 650 ps. aclk's root is
+# the slices' mean register arrival, less 15 ps. That mean lies 345 ps behind the slice
+# pin in the slice's routed report at SS with the 5% late derate, which the hook's
+# arrivals carry too, and TOP_SLICE_INSERTION keeps the spine's registers 15 ps ahead of
+# it, so that their own spread stays under the insertion limit. The slices' latest
+# registers sit 392 ps behind the pin, so the pins must be clocked within about 255 ps
+# for the insertion limit of 650 ps. With inverters 110 um apart they are clocked at
+# 283 ps on the 56% outline; 140 um steps kept eight inverters on each way, since the
+# count must be even, and came to 294 ps. aclk's root is
 # delayed to the clk arrival at the bridge registers (u_ctrl.u_regs, on the clk side of
 # the AXI4-Lite toggles). The product rule gives the trunks double spacing afterwards,
 # and the hook reads the constraints again before timing repair.
@@ -114,7 +118,7 @@ export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(SDC_FILE)
-export TOP_SLICE_INSERTION = 346
+export TOP_SLICE_INSERTION = 330
 export TOP_SLICE_TREE_CELL = INVx13_ASAP7_75t_SL
 export TOP_SLICE_TREE_STEP = 110
 export TOP_BRIDGE_REGISTERS = u_ctrl.u_regs.*
@@ -130,6 +134,7 @@ export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
 
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_post.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/droute_pre.tcl
 
 # Detailed route and finish. ASAP7 has no antenna or metal fill rules, so fill is the
 # platform's filler and decap cells in every gap. The flow's drop analysis needs

@@ -4,6 +4,7 @@
 # the tree is built for the spine's registers alone
 source [file join [file dirname [info script]] stage_pre.tcl]
 source [file join [file dirname [info script]] .. common macro_clock.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
 set_routing_layers -signal M2-M7 -clock M5-M7
 set block [ord::get_db_block]
 

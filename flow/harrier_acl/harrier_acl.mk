@@ -12,9 +12,10 @@ TOP_RESULTS := $(CURDIR)/$(TOP_BUILD)/orfs/results/asap7/harrier_acl/base
 # the hooks of the stages after placement rebuild only from their own stage
 TOP_LATE_HOOKS := flow/harrier_acl/cts_pre.tcl flow/harrier_acl/cts_post.tcl \
   flow/harrier_acl/grt_pre.tcl flow/harrier_acl/grt_post.tcl flow/harrier_acl/eco.tcl \
-  flow/harrier_acl/final_post.tcl
+  flow/harrier_acl/final_post.tcl flow/harrier_acl/port_buffers.tcl
 TOP_FLOW_FILES := flow/harrier_acl/config.mk \
-  $(filter-out $(TOP_LATE_HOOKS),$(wildcard flow/harrier_acl/*.tcl)) $(wildcard flow/common/*.tcl)
+  $(filter-out $(TOP_LATE_HOOKS),$(wildcard flow/harrier_acl/*.tcl)) $(wildcard flow/common/*.tcl) \
+  $(PNR_FLOW_FILES)
 
 # Slice abstract, one timing view a corner. The slice's files are named by absolute
 # path, which no rule of the slice build matches, so that the top never starts a slice
@@ -26,12 +27,9 @@ TOP_SLICE_LIB_FF ?= $(TOP_SLICE_DIR)/acl_slice_FF.lib
 TOP_SLICE_LIB_TT ?= $(TOP_SLICE_DIR)/acl_slice_TT.lib
 TOP_SLICE_GDS ?= $(CURDIR)/build/acl_slice/final.gds
 
-# The router reads a copy of the slice's LEF whose obstructions leave the pins free
-TOP_SLICE_LEF := $(TOP_BUILD)/slice/acl_slice.lef
-
-$(TOP_SLICE_LEF): $(TOP_SLICE_ABSTRACT) flow/harrier_acl/slice_lef.tcl
-	mkdir -p $(@D)
-	tclsh flow/harrier_acl/slice_lef.tcl $< $@
+# The slice's own abstract serves the router, sign-off and the hand-off alike. It keeps the
+# real shapes near its edges, and its pin-access band is open but for the port wires.
+TOP_SLICE_LEF := $(TOP_SLICE_ABSTRACT)
 
 TOP_LIBS_SS = $(call kit_libs,SS,$(KIT_VTS)) $(KIT_SRAM_2048X39_LIB) $(abspath $(TOP_SLICE_LIB_SS))
 TOP_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_2048X39_LEF) $(abspath $(TOP_SLICE_LEF))
@@ -54,7 +52,7 @@ synth-top: $(TOP_NETLIST)
 # The slices are macros here, timed by their abstract. The abstract is no prerequisite, so
 # that the top never starts a slice build of its own; make abstract-slice first.
 $(TOP_NETLIST): $(TOP_RTL) constraints/harrier_acl.func.sdc $(SYNTH_SCRIPT) flow/common/asap7.mk \
-  | $(TOP_SLICE_LEF)
+  $(TOP_SLICE_LEF)
 	test -f $(TOP_SLICE_LIB_SS) -a -f $(TOP_SLICE_ABSTRACT) || (echo "no slice abstract in $(TOP_SLICE_DIR)"; exit 1)
 	mkdir -p $(@D)
 	SYNTH_TOP=harrier_acl \
@@ -127,7 +125,8 @@ TOP_LIBS_FF = $(call kit_libs,FF,$(KIT_VTS)) $(KIT_SRAM_2048X39_LIB) $(abspath $
 
 cts-top: $(TOP_BUILD)/cts.def
 
-$(TOP_BUILD)/cts.def: $(TOP_BUILD)/place.def flow/harrier_acl/cts_pre.tcl flow/harrier_acl/cts_post.tcl
+$(TOP_BUILD)/cts.def: $(TOP_BUILD)/place.def flow/harrier_acl/cts_pre.tcl flow/harrier_acl/cts_post.tcl \
+  flow/harrier_acl/port_buffers.tcl
 	$(TOP_ORFS) do-cts
 	DB_FILE=$(TOP_RESULTS)/4_cts.odb DEF_FILE=$@ $(PNR_RUN) flow/common/write_def.tcl
 	grep -E "^stage|CTS-09(01|12|28)|FLW-09(51|53|7[0-9])" $(TOP_LOGS)/4_1_cts.log > $(TOP_BUILD)/cts_figures.txt

@@ -71,7 +71,7 @@ proc bus_columns {block bits} {
   set reserved {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq "M7"} {
+    if {[[$box getTechLayer] getName] eq "M7" && [$box yMin] == [$die yMin] && [$box yMax] == [$die yMax]} {
       lappend reserved [expr {([$box xMin] + [$box xMax]) / 2}]
     }
   }
@@ -107,7 +107,7 @@ proc bus_columns {block bits} {
     }
   }
   return [dict create bits $columns vdd [expr {double([lindex $middles 0]) / $dbu}] \
-    group_pitch [expr {4.0 * $pitch / $dbu}] unit $unit]
+    group_pitch [expr {4.0 * $pitch / $dbu}] unit $unit phase $phase]
 }
 
 # what each group of a unit holds: VDD, VSS, a bus bit or nothing
