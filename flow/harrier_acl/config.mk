@@ -100,14 +100,14 @@ export MAX_ROUTING_LAYER = M7
 # it on timing. The tree is built for the spine's registers alone, with the SRAMs hung on
 # it afterwards. The slice clock pins then get an H of SLVT inverters of their own from
 # the port, and the register tree is delayed behind it until the spine's registers meet
-# the slices' mean register arrival, less 15 ps. That mean lies 345 ps behind the slice
-# pin in the slice's routed report at SS with the 5% late derate, which the hook's
-# arrivals carry too, and TOP_SLICE_INSERTION keeps the spine's registers 15 ps ahead of
-# it, so that their own spread stays under the insertion limit. The slices' latest
-# registers sit 392 ps behind the pin, so the pins must be clocked within about 255 ps
-# for the insertion limit of 650 ps. With inverters 110 um apart they are clocked at
-# 283 ps on the 56% outline; 140 um steps kept eight inverters on each way, since the
-# count must be even, and came to 294 ps. aclk's root is
+# the slices' mean register arrival. That mean lies 300 ps behind the slice pin in the
+# slice's routed report at SS with the 5% late derate, which the hook's arrivals carry
+# too. The slices' latest registers sit 325 ps behind the pin, so the pins must be
+# clocked within about 325 ps for the insertion limit of 650 ps; the H reaches them at
+# about 250 ps once routed. With the spine's registers 30 ps later than the slices' mean,
+# flat timing read 138.8 ps of skew and -72 ps of setup on the bus outputs. 140 um steps
+# between the inverters kept eight on each way, since the count must be even, and came
+# to 294 ps at the tree against 283 ps with 110 um. aclk's root is
 # delayed to the clk arrival at the bridge registers (u_ctrl.u_regs, on the clk side of
 # the AXI4-Lite toggles). The product rule gives the trunks double spacing afterwards,
 # and the hook reads the constraints again before timing repair.
@@ -118,7 +118,7 @@ export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(SDC_FILE)
-export TOP_SLICE_INSERTION = 330
+export TOP_SLICE_INSERTION = 300
 export TOP_SLICE_TREE_CELL = INVx13_ASAP7_75t_SL
 export TOP_SLICE_TREE_STEP = 110
 export TOP_BRIDGE_REGISTERS = u_ctrl.u_regs.*

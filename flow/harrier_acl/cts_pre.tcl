@@ -18,6 +18,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 970 "clock tree: [llength $::top_held] held cells freed for the tree"
+source [file join [file dirname [info script]] bus_scan_enable.tcl]
 
 macro_clock_detach $::env(TOP_SRAM_MASTER) clk
 

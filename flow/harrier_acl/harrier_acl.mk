@@ -12,7 +12,7 @@ TOP_RESULTS := $(CURDIR)/$(TOP_BUILD)/orfs/results/asap7/harrier_acl/base
 # the hooks of the stages after placement rebuild only from their own stage
 TOP_LATE_HOOKS := flow/harrier_acl/cts_pre.tcl flow/harrier_acl/cts_post.tcl \
   flow/harrier_acl/grt_pre.tcl flow/harrier_acl/grt_post.tcl flow/harrier_acl/eco.tcl \
-  flow/harrier_acl/final_post.tcl flow/harrier_acl/port_buffers.tcl
+  flow/harrier_acl/final_post.tcl flow/harrier_acl/port_buffers.tcl flow/harrier_acl/bus_scan_enable.tcl
 TOP_FLOW_FILES := flow/harrier_acl/config.mk \
   $(filter-out $(TOP_LATE_HOOKS),$(wildcard flow/harrier_acl/*.tcl)) $(wildcard flow/common/*.tcl) \
   $(PNR_FLOW_FILES)
@@ -126,7 +126,7 @@ TOP_LIBS_FF = $(call kit_libs,FF,$(KIT_VTS)) $(KIT_SRAM_2048X39_LIB) $(abspath $
 cts-top: $(TOP_BUILD)/cts.def
 
 $(TOP_BUILD)/cts.def: $(TOP_BUILD)/place.def flow/harrier_acl/cts_pre.tcl flow/harrier_acl/cts_post.tcl \
-  flow/harrier_acl/port_buffers.tcl
+  flow/harrier_acl/port_buffers.tcl flow/harrier_acl/bus_scan_enable.tcl
 	$(TOP_ORFS) do-cts
 	DB_FILE=$(TOP_RESULTS)/4_cts.odb DEF_FILE=$@ $(PNR_RUN) flow/common/write_def.tcl
 	grep -E "^stage|CTS-09(01|12|28)|FLW-09(51|53|7[0-9])" $(TOP_LOGS)/4_1_cts.log > $(TOP_BUILD)/cts_figures.txt
