@@ -530,9 +530,14 @@ RTL needs a reason from a report, a review finding or a failing test, named in
 its commit. CI collects line and branch coverage at both levels from the
 freeze on.
 
-At 56% the slice's outline came to 401.7 x 340.7 um (1.179:1), and global
-routing kept 13 tracks of overflow at the SRAM pins (runs/slice_global_route.rst).
-The slice is therefore sized for 54%, which gives 409.2 x 347.0 um (1.179:1)
-and 52.6% once routed, with 32 um logic channels. The top's outline follows
-from four such slices and the spine, 828.7 x 914.2 um (1.103:1). These are the
-outlines that join the sign-off limits at the freeze.
+At the freeze the slice was sized for 54% (409.2 x 347.0 um, 52.6% once routed),
+because global routing had kept 13 tracks of overflow at the SRAM pins with 30 um
+channels. The outline is now back at the specification's 56%. The cells' growth is
+taken from that routed slice (1.43 times the synthesized area, not the planned 1.8),
+which gives 394.74 x 337.77 um (133,331 um2, 1.169:1). The plain channels between
+back-to-back SRAM columns shrink from 5.4 um to 2.16 um, so each logic channel keeps
+30.56 um, and the slice routes with no violations at 56.04%. A band of 1.08 um under
+the north edge holds only the port wires, and no cell stands within 4.32 um of that
+edge. The top's outline follows from four such slices and the spine, 799.52 x
+895.86 um (716,262 um2). The run records Slice on the 56% outline and Top, third
+round give the figures.

@@ -77,7 +77,9 @@ read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set core [$block getCoreArea]
+# Both levels have their core on the die. A DEF gives only rows, and the slice has none
+# under its pin band, so the die is taken.
+set core [$block getDieArea]
 proc um {value} {
   global dbu
   expr {double($value) / $dbu}
