@@ -61,13 +61,26 @@ A scripted ECO now follows detailed routing, as at the top: repair on extracted
 wires at both corners, legalization of the new and resized cells only, and routing
 of the nets they touch. Its margins are 20 ps for setup and 10 ps for hold. With
 10 ps for setup, sign-off still read -1.1 ps on one input path (``lk_key[22]`` to
-``in_key[22]``, through three hold buffers).
+``in_key[22]``, through three hold buffers); with 20 ps its slack check passed
+(36 of 36 items, build/signoff_runs/slice_r3_eco2).
+
+Clock tree
+----------
+
+With LVT buffers the slice's latest register sat 392 ps behind its clock pin, and
+the top's H reaches the pin at about 250 ps, so the latest slice register would
+have been clocked at 640 to 675 ps against the insertion limit of 650 ps. The tree
+now uses SLVT buffers: 270.1 to 325.0 ps behind the pin (mean 299.7 ps) on the
+routed slice. Sign-off's slack, electrical and routing checks pass on that slice
+(36, 13 and 5 items, build/signoff_runs/slice_r4).
 
 Figures
 -------
 
-All at SS unless marked, from the flow's stage reports; the last column is sign-off
-(``signoff run signoff/acl_slice.toml --only slack``) on the slice before the ECO.
+All at SS unless marked, from the flow's stage reports with the LVT tree; the last
+column is sign-off (``signoff run signoff/acl_slice.toml --only slack``) on the slice
+before the ECO. With the SLVT tree and the 20 ps ECO the flow reads +13.4 ps of
+setup and +13.2 ps of hold at FF.
 
 ==========================  ==========  ==========  ==========  ==========  ==========
 Figure                      Tree        Global      Routed      After ECO   Sign-off,

@@ -84,21 +84,27 @@ against 1.5%.
 Results
 -------
 
-=============================  ===================  ===================
-Figure                         Second round         r8
-=============================  ===================  ===================
-Setup SS (sign-off)            -145.9 ps            -90.1 ps
-Endpoints missing setup, SS    556                  652
-Setup FF (sign-off)            -46.3 ps             -0.8 ps
-Hold (sign-off, worst corner)  -0.9 ps              -24.4 ps
-Slew misses, SS                553                  370
-Static drop VDD / VSS          22.6% / 22.2%        1.72% / 1.54%
-Routing check                  2,132 M5 shorts      pass
-Port skew (clocks)             pass                 8 registers, 45.9 ps
-Clock slew                     86.4 ps at TT        pass
-Flat setup / hold, SS          -101.6 / -19.1 ps    -72.0 / -36.4 ps
-Flat skew / insertion          92.1 / 645.5 ps      138.8 / 648.5 ps
-=============================  ===================  ===================
+=============================  ===================  ===================  ===================
+Figure                         Second round         r8                   r9
+=============================  ===================  ===================  ===================
+Setup SS (sign-off)            -145.9 ps            -90.1 ps             -35.1 ps
+Endpoints missing setup, SS    556                  652                  831
+Setup FF (sign-off)            -46.3 ps             -0.8 ps              met
+Hold (sign-off, worst corner)  -0.9 ps              -24.4 ps             met
+Slew misses, SS                553                  370                  13
+Static drop VDD / VSS          22.6% / 22.2%        1.72% / 1.54%        1.73% / 1.55%
+Routing check                  2,132 M5 shorts      pass                 not run
+Port skew (clocks)             pass                 45.9 ps, 8 regs      61.6 ps, 28 regs
+Clock slew                     86.4 ps at TT        pass                 pass
+Flat setup / hold, SS          -101.6 / -19.1 ps    -72.0 / -36.4 ps     -59.8 / -17.1 ps
+Flat hold, FF                  -33.6 ps             -21.6 ps             -13.3 ps
+Flat skew / insertion          92.1 / 645.5 ps      138.8 / 648.5 ps     139.5 / 648.5 ps
+Flow's SS setup / hold         -43.1 / +2.0 ps      -10.6 / -28.5 ps     -17.6 / +22.9 ps
+=============================  ===================  ===================  ===================
+
+r9 was built at commit 34d3ec3. The next commit moves the spine's SRAMs by 2.16
+um so that the layout check's 11 um band holds beside them; its layout is built
+by integration and has no sign-off run of its own yet.
 
 In r8 the worst setup path is ``pkt_wr_in[545]`` to ``u_bus_south.q[545]``, a
 bit whose column falls in the gap between slices 0 and 1:
@@ -114,3 +120,18 @@ ns), which are held against repair and were left on long scan-enable nets. In
 r9 each run of 32 rank flops gets its own scan-enable buffer. The one hold miss
 is a clk to aclk crossing (``u_ctrl.u_regs.response_data[14]`` to
 ``u_ctrl.u_front.rdata[14]``), with the port offset now 30 ps.
+
+What is left
+------------
+
+In r9 the bus wires are isolated and the scan-enable and port slews are gone,
+and hold is met at every corner. Setup at SS still misses by 35.1 ps on 831
+bus input paths: the south rank is clocked with the spine's registers, about
+40 ps before the slices' registers that set the ports' reference. In flat
+timing the key builder's 2,600 registers arrive up to 648.5 ps, 95 ps after
+the slices' mean, which gives 139.5 ps of skew and the port-skew miss
+(``u_key.lookup_0``). Both point at the spine's register tree: its delay cells
+at the root move the mean, but the key builder's branch stays late. The drop
+misses 1.5% by 0.23 points at the south strip's bus buffers, which sit 12 to
+25 um from the first row of feed points. None of these was attempted again in
+this round.

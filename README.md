@@ -16,41 +16,43 @@ shows a routed slice.
 
 ## Targets and results
 
-Figures from the runs named, on this machine at the commits that carry their
-records in runs/. The design is not signed off.
+Figures from the runs named, on this machine; each run's record in runs/ names its
+commit. The design is not signed off.
 
-| Target (the specification's) | Measured | Run |
-|---|---|---|
-| clk 1.4 GHz (714 ps), slice | setup +19.0 ps, hold +7.4 ps, met | slice sign-off, third run (runs/slice_signoff.rst) |
-| clk 1.4 GHz (714 ps), top | setup -145.9 ps at SS on the packet-bus ports, hold -0.9 ps, missed | `signoff run --only slack,electrical` on the routed top (runs/top_second_round.rst) |
-| Flat timing, both levels | SS setup -101.6 ps, hold -19.1 ps; FF setup +11.3 ps, hold -33.6 ps, missed | `make targets` (runs/targets_second.rst) |
-| Lookup rate 100% | 100% | bench run `+test=workload` |
-| Key to result at most 22 cycles | 20 | bench run `+test=workload` |
-| No router violations | slice 0, top 0 | `make route-slice`, `make route-top` |
-| Skew 120 ps over every clk register | 92.1 ps over 38,140 clock pins, flat at SS | `make targets` |
-| Insertion at most 650 ps | 645.5 ps, flat at SS | `make targets` |
-| SLVT at most 32% of cells | 15.2% over both levels (top 22.4%, slice 13.3%) | `make targets` |
-| Static IR drop 3% over both levels | script reads 101.8%, not credible, open | `make targets` (runs/targets_second.rst) |
-| Slice utilization 56%, at most 1.2:1 | 52.6%, 409.2 x 347.0 um, 1.179:1 | `make targets` |
-| Product rules | padding and reserved M7 tracks met; clock layers and clock spacing missed | `make targets` |
-| Mutants 85% caught | slice 93.3%, top 93.3% | sign-off's mutant check at each level |
-| Coverage 90% lines and branches | 100% and 100% at both levels | sign-off's coverage check |
-| Cells about 270,000 | 290,757 routed (4 x 57,066 + 62,493) at `ENTRIES` = 40 | route reports |
+| Target (the specification's) | Measured | Met | Run |
+|---|---|---|---|
+| clk 1.4 GHz (714 ps), slice | slack, electrical and routing checks pass | met | `signoff run --only slack,clocks,electrical,routing`, slice_r4 (runs/slice_outline_56.rst) |
+| clk 1.4 GHz (714 ps), top | setup -35.1 ps at SS on 831 bus input paths; hold met | missed | `signoff run --only slack,electrical,clocks,ir,power`, top_r9 (runs/top_third_round.rst) |
+| Flat timing, both levels | SS setup -59.8 ps, hold -17.1 ps; FF hold -13.3 ps | missed | `make targets-flat`, third round (runs/top_third_round.rst) |
+| Lookup rate 100% | 100% | met | bench run `+test=workload` (tb/README.rst) |
+| Key to result at most 22 cycles | 20 | met | bench run `+test=workload` |
+| No router violations | slice 0, top 0 | met | `make route-slice`, `make route-top`, third round |
+| Skew 120 ps over every clk register | 139.5 ps over 38,140 clock pins, flat at SS | missed | `make targets-flat`, third round |
+| Insertion at most 650 ps | 648.5 ps, flat at SS | met | `make targets-flat`, third round |
+| SLVT at most 32% of cells | 15.2% (second round) | met, not rerun | `make targets` (runs/targets_second.rst) |
+| Static IR drop 3% over both levels, 1.5% at each | top 1.73% VDD, 1.55% VSS; slice 0.83% (second round); sum not rerun | missed | top_r9; runs/slice_signoff.rst |
+| Partitions at 56%, at most 1.2:1 | 56.04%, 394.74 x 337.77 um (133,331 um2), 1.169:1 | met | `make targets-utilization` (runs/slice_outline_56.rst) |
+| Top outline at most 720,000 um2 | 799.52 x 895.86 um, 716,262 um2 | met | top floorplan, third round |
+| Product rules | clock layers, padding, M7 reserve and kit rules clean; clock spacing: slice 4 pairs, top 24 pairs and 4 nets without the rule | missed | `make compliance`, third round |
+| Mutants 85% caught | slice 93.3%, top 93.3% | met | sign-off's mutant check at each level |
+| Coverage 90% lines and branches | 100% and 100% at both levels | met | sign-off's coverage check |
+| Cells about 270,000 | 290,757 routed at the freeze (4 x 57,066 + 62,493) at `ENTRIES` = 40 | estimate | route reports, second round |
 
 ## Status
 
-The RTL is frozen at commit e3d9f5a (doc/plan.rst, RTL freeze). Both levels
-are routed at full size with no router violations, streamed to GDS and
-written out as views, and integration runs both through detailed routing.
+The RTL is frozen at commit e3d9f5a (doc/plan.rst, RTL freeze). Both levels are
+routed at the specification's outline with no router violations, streamed to GDS
+and written out as views, and integration runs both through detailed routing.
 
-The slice passes every check of sign-off on its routed layout: the third full
-run failed only its gate-level chain test, whose cause was the testbench's,
-and the bench, gate-level and mutant checks then passed on the fixed bench.
-The top's second full sign-off run is recorded in runs/top_signoff.rst, with
-its DRC deck not finished at the time of writing. Its open items are setup on the packet-bus ports, slew on the bus wires, the product
-rules for clock wiring, the drop at the slices' supply terminals, M5 shorts
-where the top's wires meet the slice abstract and one clock slew, each listed with its figure in
-`signoff/pending`.
+The slice is at 56% with a pin-access band under its pin edge, and its abstract,
+written from its real shapes along that edge, serves the top's router, sign-off
+and the hand-off alike. Sign-off's slack, electrical and routing checks pass on
+it; its last full run was on the second round's 54% layout. The top's bus wires
+each own an M7 column, and sign-off's routing and power checks pass on it. Its
+open items are setup at SS on the bus inputs, 13 slew misses, port-register skew
+in the key builder, the drop at the south strip and clock spacing in the product
+rules, each listed with its figure in `signoff/pending`. No full sign-off run and
+no DRC run has been made on the third round's layouts.
 
 ## Building and testing
 
@@ -65,7 +67,8 @@ the early sign-off checks on each placed level, the layout target checks, the
 equivalence of each routed netlist with the RTL, the scan shift runs through
 every chain of the routed netlists and the flow gate (negative slack or router
 violations that `signoff/pending` does not list), and ends with a count of
-passed and failed steps. It took 34 minutes on this machine at four threads.
+passed and failed steps, the reset and ordering bench tests, the feed-point
+check and the fault runs of the utilization and feed-point checks included.
 
 `make signoff` rebuilds both levels to GDS, runs the full sign-off at each
 level and then the project's own target scripts, the scan shift runs and the
@@ -82,7 +85,12 @@ four-state run. It is not part of `make ci`; the full sign-off of the slice alon
 | `make early-slice`, `make early-top` | sign-off's early checks on the placed levels |
 | `make equiv-slice`, `make equiv-top` | equivalence of the routed netlist with the RTL |
 | `make scan-shift-slice`, `make scan-shift-top` | a shift through every chain of the routed netlists at 200 MHz |
+| `make eco-slice`, `make eco-top` | the scripted ECO on each routed database |
 | `make targets` | utilization, SLVT share, flat timing with skew and insertion, summed IR drop and product rules |
+| `make compliance` | the per-rule product compliance report of both routed levels (`make test-compliance` for its fault runs) |
+| `make handoff` | GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF and SDC of each level, with a manifest, in `build/handoff/` |
+| `make feed-points` | regenerates the drop analysis's feed points from the top's grid (`feed-points-check` fails when they are stale) |
+| `make bench-resets`, `make bench-ordering`, `make bench-activity` | the reset and ordering tests in the simulator, and the workload's switching activity |
 | `make fourstate` | the four-state run with no unknown control output after reset |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `make cases` | regenerates the scenario files in `tests/cases/` from the reference model |
