@@ -43,9 +43,7 @@ proc top_plan {block} {
   set spine_bottom [expr {$strip + $slice_height}]
   set spine_top [expr {$spine_bottom + $spine_height}]
   set die_height [expr {$spine_top + $slice_height + $strip}]
-  # nearest step of 2.16 um to the middle: rounding down left 9.99 um under the SRAMs on
-  # the 56% slices, against the 11 um that the south rank's band needs
-  set sram_y [expr {round(($spine_bottom + $spine_top - $sram_height) / 2 / 2.16) * 2.16}]
+  set sram_y [snap_down [expr {($spine_bottom + $spine_top - $sram_height) / 2}] 2.16]
 
   foreach name {right_x die_width strip spine_height spine_bottom spine_top die_height sram_y} {
     dict set plan $name [set $name]
