@@ -25,3 +25,7 @@ EQUIV ?= eqcheck
 # the product rule's hook for the clock trunks' layers
 export CLOCK_LAYERS_TCL := $(CURDIR)/tools/clock_layers.tcl
 PNR_FLOW_FILES := tools/clock_layers.tcl
+
+# the top's ECO hook that evens out its routed clock tree
+export ROUTED_CLOCK_TCL := $(CURDIR)/tools/routed_clock_tree.tcl
+PNR_ECO_FILES := tools/routed_clock_tree.tcl
