@@ -145,6 +145,17 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
 # nets that it routes again
 export TOP_ECO_SETUP_MARGIN = 5
 export TOP_ECO_HOLD_MARGIN = 5
+# The routed clock tree is evened out to this skew (ps) before the repairs: about the
+# spread that the tree stage leaves on its estimates (42.6 ps, run top_r9)
+export TOP_ECO_CLOCK_SKEW = 40
+# Hold slack (ps) that the bus inputs keep when their spare hold buffers are taken off
+export TOP_ECO_HOLD_TRIM_MARGIN = 5
+# The ECO times the design on the parasitics that sign-off extracts: the open timer's
+# extraction, with the kit's via resistances (setRC.tcl, in ohms) on the cut layers
+export TOP_ECO_RC_EXE = openroad
+export TOP_ECO_CUT_OHMS = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+# Slew margin (%) of the ECO's repair of slew and capacitance
+export TOP_ECO_SLEW_MARGIN = 10
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_post.tcl
 
 # reports

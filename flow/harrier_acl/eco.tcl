@@ -1,8 +1,10 @@
-# Timing ECO on the routed top: repair on extracted wires at both corners, then place,
-# route and fill only what changed
+# Timing ECO on the routed top, on the parasitics that sign-off extracts, at both corners:
+# the routed clock tree evened out, spare hold buffers taken off the bus inputs, then
+# slew, setup and hold repair; only what changed is placed, routed and filled again.
 # The stage's own constraints already hold port delays against a reference pin, which
 # OpenSTA cannot replace safely, so the session starts from the project's constraints
 # as before the tree and reads them again once the tree and wires are known.
+set ::eco_script [info script]
 source $::env(SCRIPTS_DIR)/load.tcl
 file copy -force $::env(TOP_SDC_FILE) $::env(RESULTS_DIR)/5_4_eco.sdc
 load_design 5_route.odb 5_4_eco.sdc
@@ -10,18 +12,65 @@ source [file join [file dirname [info script]] grt_pre.tcl]
 source [file join [file dirname [info script]] .. common stage_report.tcl]
 set block [ord::get_db_block]
 
-# extracted parasitics, read for each corner, and the port budgets from them
+# extracted parasitics, read for each corner, and the port budgets from them. The router's
+# own extraction read the top's routed setup at SS 17.5 ps better than sign-off (-17.6
+# against -35.1 ps, run top_r9), mostly on the long bus wires; with sign-off's
+# extraction the ECO's last setup repair ended at -20.9 ps where sign-off read -21.3 ps
+# (run top_rE).
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_start.spef
-write_spef $spef
-set ::clock_tree_built 1
-source $::env(TOP_SDC_FILE)
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+proc eco_extract {name} {
+  set spef $::env(RESULTS_DIR)/5_4_$name.spef
+  if {[info exists ::env(TOP_ECO_RC_EXE)] && $::env(TOP_ECO_RC_EXE) ne ""} {
+    # the parasitics as sign-off extracts them, from a DEF of the database as it stands
+    set def $::env(RESULTS_DIR)/5_4_$name.def
+    write_def $def
+    set ::env(LEF_FILES) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+    set ::env(DEF_FILE) $def
+    set ::env(SPEF_FILE) $spef
+    set ::env(CUT_OHMS) $::env(TOP_ECO_CUT_OHMS)
+    exec $::env(TOP_ECO_RC_EXE) -exit -no_splash -no_init \
+      [file join [file dirname $::eco_script] .. common signoff_rc.tcl] \
+      > $::env(LOG_DIR)/5_4_${name}_rc.log 2>@1
+    file delete $def
+  } else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
+  set ::clock_tree_built 1
+  source $::env(TOP_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  stage_report $name
 }
-stage_report eco_start
+eco_extract eco_start
+
+# The routed clock tree is evened out first. Routing left the key builder's branch up to
+# 75 ps behind the other registers (its trunks run round the crowded M6 at the index
+# SRAM), for 103.8 ps of spread in the flow's report and 61.6 ps of port-register skew at
+# sign-off (run top_r9). Where the router has no command for it, the hook is left unset.
+if {[info exists ::env(ROUTED_CLOCK_TCL)] && $::env(ROUTED_CLOCK_TCL) ne ""} {
+  set routed_clock_max_skew $::env(TOP_ECO_CLOCK_SKEW)
+  source $::env(ROUTED_CLOCK_TCL)
+  # Trunks that the hook made take the product rule, and their wires are laid again
+  # with it below.
+  set plain {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+      lappend plain $net
+    }
+  }
+  product_clock_rule {M5 M6 M7}
+  set ::eco_ruled {}
+  foreach net $plain {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend ::eco_ruled $net
+    }
+  }
+  utl::info FLW 982 "eco: [llength $::eco_ruled] clock nets of the evened tree take the rule"
+  eco_extract eco_clock
+}
 
 # cells as routed
 set before {}
@@ -32,7 +81,129 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# setup first, then hold
+# Hold buffers on the bus inputs that routing left with slack to spare. Hold repair at
+# global route, on trunks that ran round crowded M6 with the registers' arrivals spread
+# over 209 ps, put up to four buffers (about 100 ps at SS) between each pkt_wr_in port
+# and its strip buffer. Routed, the south rank kept 25 to 43 ps of hold slack at both
+# corners while sign-off missed setup on those paths by 27.5 ps (run top_r13). On each
+# chain, the buffers whose slow-corner delays together stay within the path's worst hold
+# slack less TOP_ECO_HOLD_TRIM_MARGIN are taken out (the slow corner's delay bounds the
+# fast one's). Hold repair below puts a buffer back wherever one goes short.
+proc eco_pin {iterm} {
+  get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc eco_delay {inst} {
+  set delay 0.0
+  foreach edge {rise fall} {
+    set in [get_property [eco_pin [$inst findITerm A]] arrival_max_$edge]
+    set out [get_property [eco_pin [$inst findITerm Y]] arrival_max_$edge]
+    if {[string is double -strict $in] && [string is double -strict $out]} {
+      set delay [expr {max($delay, $out - $in)}]
+    }
+  }
+  return $delay
+}
+proc eco_single_load {net} {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  expr {[llength $loads] == 1 && ![llength [$net getBTerms]] ? [lindex $loads 0] : "NULL"}
+}
+proc eco_trim_bus_holds {margin} {
+  set block [ord::get_db_block]
+  set ::eco_trimmed {}
+  set removed 0
+  set gained 0.0
+  foreach term [$block getBTerms] {
+    if {![regexp {^pkt_wr_in\[[0-9]+\]$} [$term getName]]} {
+      continue
+    }
+    set port_net [$term getNet]
+    set chain {}
+    set net $port_net
+    while {1} {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      if {![string match hold* [$inst getName]]} {
+        break
+      }
+      lappend chain $inst
+      set net [[$inst findITerm Y] getNet]
+    }
+    if {![llength $chain] || [llength $loads] != 1 || ![string match bus_in_buffer_* [$inst getName]]} {
+      continue
+    }
+    set flop [eco_single_load [[$inst findITerm Y] getNet]]
+    if {$flop eq "NULL"} {
+      continue
+    }
+    set slack [get_property [eco_pin $flop] slack_min]
+    if {![string is double -strict $slack]} {
+      continue
+    }
+    set budget [expr {$slack - $margin}]
+    # the subset of the chain with the most delay within the budget
+    set delays [lmap inst $chain {eco_delay $inst}]
+    set best {}
+    set best_delay 0.0
+    set count [llength $chain]
+    for {set mask 1} {$mask < (1 << $count)} {incr mask} {
+      set total 0.0
+      set picked {}
+      for {set i 0} {$i < $count} {incr i} {
+        if {$mask & (1 << $i)} {
+          set total [expr {$total + [lindex $delays $i]}]
+          lappend picked [lindex $chain $i]
+        }
+      }
+      if {$total <= $budget && $total > $best_delay} {
+        set best $picked
+        set best_delay $total
+      }
+    }
+    # each buffer's loads go to its input net, and its output net goes
+    foreach inst $best {
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm Y] getNet]
+      foreach iterm [$out_net getITerms] {
+        set load [$iterm getInst]
+        if {$load ne $inst} {
+          # the strip buffer is held; it keeps its place and master
+          set held [$load isDoNotTouch]
+          $load setDoNotTouch 0
+          $iterm disconnect
+          $iterm connect $in_net
+          $load setDoNotTouch $held
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      incr removed
+    }
+    if {[llength $best]} {
+      set gained [expr {$gained + $best_delay}]
+      # the nets from the port to the strip buffer are laid again
+      set net $port_net
+      while {1} {
+        lappend ::eco_trimmed $net
+        set load [eco_single_load $net]
+        if {$load eq "NULL" || ![string match hold* [[$load getInst] getName]]} {
+          break
+        }
+        set net [[[$load getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  utl::info FLW 983 [format "eco: %d hold buffers taken off the bus inputs, %.1f ps at SS in all" \
+    $removed $gained]
+}
+eco_trim_bus_holds $::env(TOP_ECO_HOLD_TRIM_MARGIN)
+
+# slew and capacitance on the extracted wires first (sign-off read 13 slew misses on the
+# routed top of run top_r9, which the repairs before routing had left), then setup, then
+# hold
+repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
 # Only new and resized cells move: the others are fixed while the repairs are legalized.
@@ -64,6 +235,13 @@ foreach inst [$block getInsts] {
       if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
         dict set touched [$net getName] $net
       }
+    }
+  }
+}
+foreach list {::eco_ruled ::eco_trimmed} {
+  if {[info exists $list]} {
+    foreach net [set $list] {
+      dict set touched [$net getName] $net
     }
   }
 }

@@ -161,7 +161,8 @@ $(TOP_BUILD)/route.def: $(TOP_BUILD)/grt.def
 	grep -E "DRT-0199|Number of violations" $(TOP_LOGS)/5_2_route.log > $(TOP_BUILD)/route_figures.txt
 	cat $(TOP_BUILD)/route_figures.txt
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/route.def flow/harrier_acl/eco.tcl flow/harrier_acl/final_post.tcl
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/route.def flow/harrier_acl/eco.tcl flow/harrier_acl/final_post.tcl \
+  flow/common/signoff_rc.tcl $(PNR_ECO_FILES)
 	cp $(TOP_RESULTS)/5_route_routed.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/harrier_acl/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	grep -q FLW-0981 $(TOP_LOGS)/5_4_eco.log
