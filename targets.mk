@@ -126,7 +126,7 @@ targets-ir:
 	status=$$?; $(call targets_show,$(TARGETS_IR)/harrier_acl.log); exit $$status
 	$(PYTHON) $(TARGETS_SCRIPTS)/ir_sum.py --max-pct $(TARGETS_IR_MAX_PCT) \
 	  --partition $(TARGETS_IR)/acl_slice.txt --top $(TARGETS_IR)/harrier_acl.txt --nets VDD VSS \
-	  --signoff build/signoff_runs/acl_slice_full/report.json build/signoff_runs/harrier_acl_full/report.json \
+	  --signoff build/signoff/acl_slice/report.json build/signoff/harrier_acl/report.json \
 	  > $(TARGETS_IR)/sum.log; status=$$?; cat $(TARGETS_IR)/sum.log; exit $$status
 
 # ---------------------------------------------------------------- product rules
