@@ -1,11 +1,14 @@
 name,figure,value
+acl_slice,bench_completed_rate_pct,100
 acl_slice,bench_latency_cycles,20
+acl_slice,bench_load_accepted_pct,84.3
+acl_slice,bench_load_completed_pct,84.1
 acl_slice,bench_lookup_rate_pct,100
 acl_slice,bench_workload_end_ns,24923.6
 acl_slice,bench_workload_start_ns,16332.8
-acl_slice,cell_area_um2,7423.12
-acl_slice,core_area_um2,141976
-acl_slice,die_area_um2,141976
+acl_slice,cell_area_um2,7498.42
+acl_slice,core_area_um2,131626
+acl_slice,die_area_um2,133331
 acl_slice,excepted_endpoints,0
 acl_slice,exceptions,2
 acl_slice,hold_slack_ns,0.007359
@@ -14,4 +17,4 @@ acl_slice,power_mw,249.113
 acl_slice,setup_slack_ns,0.019
 acl_slice,synth_cells,38953
 acl_slice,timed_endpoints,49330
-acl_slice,wire_length_um,1.90928e+06
+acl_slice,wire_length_um,1.78472e+06
