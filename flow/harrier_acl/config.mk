@@ -123,6 +123,9 @@ export TOP_SLICE_TREE_CELL = INVx13_ASAP7_75t_SL
 export TOP_SLICE_TREE_STEP = 110
 export TOP_BRIDGE_REGISTERS = u_ctrl.u_regs.*
 export TOP_CLOCK_DELAY_CELLS = HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L
+# Masters that the ECO tries for the last delay cell at each clock port
+export TOP_CLOCK_BALANCE_CELLS = HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L \
+  HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # Repair at both corners, with margins for the step from estimated to extracted wires
 export SETUP_SLACK_MARGIN = 10
@@ -156,6 +159,9 @@ export TOP_ECO_RC_EXE = openroad
 export TOP_ECO_CUT_OHMS = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 # Slew margin (%) of the ECO's repair of slew and capacitance
 export TOP_ECO_SLEW_MARGIN = 10
+# Masters that the ECO tries for port buffers on paths that miss setup
+export TOP_ECO_PORT_BUFFER_CELLS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL \
+  BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_post.tcl
 
 # reports

@@ -81,6 +81,70 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# The register tree against the slices. At the tree stage the spine's registers were
+# delayed to the slices' mean register arrival, TOP_SLICE_INSERTION behind the slice
+# pins, on estimated wires. Routed, the slice pins came 36 ps earlier than estimated
+# (250.2 against 286.5 ps) while the registers stayed, and flat timing found the spine's
+# registers about 40 ps behind the slices', which cost the bus inputs hold and the
+# outputs setup against the mean of all registers (run top_rE). The last delay cell at
+# each clock port takes the master of TOP_CLOCK_BALANCE_CELLS that brings its registers
+# nearest their target on the extracted wires: clk's to the slice pins' mean plus
+# TOP_SLICE_INSERTION, aclk's to clk's mean at the bridge registers.
+proc eco_clock_mean {clock pattern macros} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set inst [$pin instance]
+    if {![string match $pattern [get_full_name $inst]] || [get_property $inst is_macro] != $macros} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    utl::error FLW 984 "no clock pins on $clock match $pattern"
+  }
+  expr {$sum / $count}
+}
+proc eco_clock_balance {clock target_script} {
+  set block [ord::get_db_block]
+  set cells [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[string match ${clock}_delay_* [$inst getName]] ? [$inst getName] : [continue]}}]]
+  if {![llength $cells]} {
+    return
+  }
+  set inst [$block findInst [lindex $cells end]]
+  set start [$inst getMaster]
+  set target [uplevel #0 $target_script]
+  set best $start
+  set best_gap Inf
+  set before [eco_clock_mean $clock * 0]
+  foreach name $::env(TOP_CLOCK_BALANCE_CELLS) {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      utl::error FLW 985 "no master $name"
+    }
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch 1
+    set gap [expr {abs([eco_clock_mean $clock * 0] - $target)}]
+    if {$gap < $best_gap} {
+      set best $master
+      set best_gap $gap
+    }
+  }
+  $inst setDoNotTouch 0
+  $inst swapMaster $best
+  $inst setDoNotTouch 1
+  utl::info FLW 986 [format "eco: %s's registers from %.1f to %.1f ps for %.1f, %s from %s to %s" \
+    $clock $before [eco_clock_mean $clock * 0] $target [$inst getName] [$start getName] [$best getName]]
+}
+eco_clock_balance clk {expr {[eco_clock_mean clk * 1] + $::env(TOP_SLICE_INSERTION)}}
+eco_clock_balance aclk {eco_clock_mean clk $::env(TOP_BRIDGE_REGISTERS) 0}
+
 # Hold buffers on the bus inputs that routing left with slack to spare. Hold repair at
 # global route, on trunks that ran round crowded M6 with the registers' arrivals spread
 # over 209 ps, put up to four buffers (about 100 ps at SS) between each pkt_wr_in port
@@ -205,7 +269,61 @@ eco_trim_bus_holds $::env(TOP_ECO_HOLD_TRIM_MARGIN)
 # hold
 repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
+# Buffers at the ports are held against repair, so that each switching port keeps one,
+# and the setup repair cannot size them. On the key builder's header inputs a held
+# BUFx2 took 110 ps into 12 fF of wire (hdr_key[272], -21.3 ps at sign-off, run
+# top_rE). Each port buffer on a path that misses the setup margin takes the master of
+# TOP_ECO_PORT_BUFFER_CELLS that gives its output the most slack, and stays held.
+proc eco_size_port_buffers {margin masters} {
+  set block [ord::get_db_block]
+  set sized 0
+  foreach inst [$block getInsts] {
+    set start [$inst getMaster]
+    if {![regexp {^BUF} [$start getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    if {![llength [[$input getNet] getBTerms]] && ![llength [[$output getNet] getBTerms]]} {
+      continue
+    }
+    set pin [eco_pin $output]
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack >= $margin} {
+      continue
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set best $start
+    set best_slack $slack
+    foreach name $masters {
+      set master [[ord::get_db] findMaster $name]
+      if {$master eq "NULL"} {
+        utl::error FLW 987 "no master $name"
+      }
+      $inst swapMaster $master
+      set value [get_property $pin slack_max]
+      if {[string is double -strict $value] && $value > $best_slack} {
+        set best $master
+        set best_slack $value
+      }
+    }
+    $inst swapMaster $best
+    $inst setDoNotTouch $held
+    if {$best ne $start} {
+      incr sized
+    }
+  }
+  utl::info FLW 988 "eco: $sized port buffers sized for setup"
+}
+eco_size_port_buffers $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_PORT_BUFFER_CELLS)
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
+# slew and capacitance once more, since hold buffers load their drivers: after hold
+# repair sign-off read 0.571 ns of slew at u_ctrl.u_front.request_wdata[10]/D (run top_rF)
+repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN)
 # Only new and resized cells move: the others are fixed while the repairs are legalized.
 set fixed {}
 foreach inst [$block getInsts] {
