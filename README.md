@@ -21,19 +21,19 @@ commit. The design is not signed off.
 
 | Target (the specification's) | Measured | Met | Run |
 |---|---|---|---|
-| clk 1.4 GHz (714 ps), slice | slack, electrical and routing checks pass | met | `signoff run --only slack,clocks,electrical,routing`, slice_r4 (runs/slice_outline_56.rst) |
-| clk 1.4 GHz (714 ps), top | setup -35.1 ps at SS on 831 bus input paths; hold met | missed | `signoff run --only slack,electrical,clocks,ir,power`, top_r9 (runs/top_third_round.rst) |
-| Flat timing, both levels | SS setup -59.8 ps, hold -17.1 ps; FF hold -13.3 ps | missed | `make targets-flat`, third round (runs/top_third_round.rst) |
+| clk 1.4 GHz (714 ps), slice | full sign-off run: 28 checks pass (setup +14.7 ps, hold +13.0 ps, drc, lvs, gatesim, mutants); only `record` failed, on figures since renewed | met | `signoff run signoff/acl_slice.toml`, slice_full_r4, on the layout of runs/slice_outline_56.rst (runs/top_fourth_round.rst) |
+| clk 1.4 GHz (714 ps), top | setup -21.9 ps at SS on 29 endpoints (bus and header inputs); hold met; 14 slew misses | missed | `signoff run --only slack,electrical,clocks`, top_rH, commit da0aaf0 (runs/top_fourth_round.rst) |
+| Flat timing, both levels | SS setup -61.3 ps, hold -28.1 ps; FF hold -25.8 ps, all on port paths | missed | `make targets-flat` on top_rH, commit da0aaf0 (runs/top_fourth_round.rst) |
 | Lookup rate 100% | 100% | met | bench run `+test=workload` (tb/README.rst) |
 | Key to result at most 22 cycles | 20 | met | bench run `+test=workload` |
-| No router violations | slice 0, top 0 | met | `make route-slice`, `make route-top`, third round |
-| Skew 120 ps over every clk register | 139.5 ps over 38,140 clock pins, flat at SS | missed | `make targets-flat`, third round |
-| Insertion at most 650 ps | 648.5 ps, flat at SS | met | `make targets-flat`, third round |
+| No router violations | slice 0, top 0 | met | `make route-slice`, `make route-top` (top_rH ECO), commit da0aaf0 |
+| Skew 120 ps over every clk register | 86.9 ps over 38,140 clock pins, flat at SS | met | `make targets-flat` on top_rH, commit da0aaf0 |
+| Insertion at most 650 ps | 595.2 ps, flat at SS | met | `make targets-flat` on top_rH, commit da0aaf0 |
 | SLVT at most 32% of cells | 15.2% (second round) | met, not rerun | `make targets` (runs/targets_second.rst) |
-| Static IR drop 3% over both levels, 1.5% at each | top 1.73% VDD, 1.55% VSS; slice 0.83% (second round); sum not rerun | missed | top_r9; runs/slice_signoff.rst |
+| Static IR drop 3% over both levels, 1.5% at each | top 1.72% VDD (top_r13); slice 0.71% (slice_full_r4); summed script not rerun | missed | sign-off's ir check (runs/top_fourth_round.rst) |
 | Partitions at 56%, at most 1.2:1 | 56.04%, 394.74 x 337.77 um (133,331 um2), 1.169:1 | met | `make targets-utilization` (runs/slice_outline_56.rst) |
 | Top outline at most 720,000 um2 | 799.52 x 895.86 um, 716,262 um2 | met | top floorplan, third round |
-| Product rules | clock layers, padding, M7 reserve and kit rules clean; clock spacing: slice 4 pairs, top 24 pairs and 4 nets without the rule | missed | `make compliance`, third round |
+| Product rules | clock layers, padding, M7 reserve and kit rules clean; clock spacing: slice 4 pairs, top 21 pairs and 4 nets without the rule | missed | `make compliance` on top_rH, commit da0aaf0 |
 | Mutants 85% caught | slice 93.3%, top 93.3% | met | sign-off's mutant check at each level |
 | Coverage 90% lines and branches | 100% and 100% at both levels | met | sign-off's coverage check |
 | Cells about 270,000 | 290,757 routed at the freeze (4 x 57,066 + 62,493) at `ENTRIES` = 40 | estimate | route reports, second round |
@@ -44,15 +44,16 @@ The RTL is frozen at commit e3d9f5a (doc/plan.rst, RTL freeze). Both levels are
 routed at the specification's outline with no router violations, streamed to GDS
 and written out as views, and integration runs both through detailed routing.
 
-The slice is at 56% with a pin-access band under its pin edge, and its abstract,
-written from its real shapes along that edge, serves the top's router, sign-off
-and the hand-off alike. Sign-off's slack, electrical and routing checks pass on
-it; its last full run was on the second round's 54% layout. The top's bus wires
-each own an M7 column, and sign-off's routing and power checks pass on it. Its
-open items are setup at SS on the bus inputs, 13 slew misses, port-register skew
-in the key builder, the drop at the south strip and clock spacing in the product
-rules, each listed with its figure in `signoff/pending`. No full sign-off run and
-no DRC run has been made on the third round's layouts.
+The slice at 56% passed every check of a full sign-off run but the record of its
+figures, which were then renewed (runs/signoff.csv); no full run has yet shown
+SIGNOFF PASS. The top's ECO now times the design on the parasitics that sign-off
+extracts, evens out the routed clock tree and balances the spine's registers to the
+slices': flat skew and insertion are met, and sign-off's setup miss fell from -35.1
+ps on 831 endpoints to -21.9 ps on 29. Open at the top: that setup miss, 14 slew
+misses, the drop at the south strip (1.72%), clock spacing in the product rules and
+flat port timing, each listed with its figure in `signoff/pending`. No full sign-off
+run, and so no DRC verdict, has been made on the top's current layout, and release
+1.0 has not been made.
 
 ## Building and testing
 
@@ -72,7 +73,7 @@ check and the fault runs of the utilization and feed-point checks included.
 
 `make signoff` rebuilds both levels to GDS, runs the full sign-off at each
 level and then the project's own target scripts, the scan shift runs and the
-four-state run. It is not part of `make ci`; the full sign-off of the slice alone took 61 minutes at four jobs.
+four-state run. It is not part of `make ci`; a full sign-off of the slice took 61 minutes at four jobs alone (second round) and 2 hours beside other runs (fourth round).
 
 | Target | What it builds |
 |---|---|
