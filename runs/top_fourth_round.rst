@@ -165,7 +165,7 @@ Setup SS (sign-off)            -35.1 ps, 831 ends   -27.5 ps, 426 ends   -21.3 p
 Setup TNS SS (sign-off)        -7.87 ns             -2.96 ns             -0.19 ns             -0.21 ns
 Hold, all corners (sign-off)   met                  met                  met                  met
 Slew misses (sign-off)         13 at SS             12 at SS             11 at SS             14 at SS
-Port-register skew             61.6 ps (miss)       met                  met                  see the note below
+Port-register skew             61.6 ps (miss)       met                  met                  met
 Static drop VDD / VSS          1.73% / 1.55%        1.72% / not read     not run              not run
 Flow's SS setup / hold         -17.6 / +22.9 ps     -8.6 / +21.3 ps      -14.8 / +2.0 ps      -7.6 / +1.8 ps
 Flow's register spread         103.2 ps             72.8 ps              72.6 ps              61.4 ps
@@ -199,3 +199,9 @@ builder's header inputs. 14 slew misses at SS. The drop misses 1.5% by 0.22 poin
 the south strip. Clock spacing in the product rules and the four nets into the slices'
 clock pins, which the tree stage does not give the rule. Flat port timing as above. No
 full sign-off run, and so no DRC verdict, has been made on the top this round.
+
+The summing drop script (``make targets-ir``) was rerun on top_rH and the slice:
+it reads 107.8% on VDD (43.3% in the slice, 64.5% at the slice pins), which is no
+measurement. The router's drop analysis warns that 43 SRAM supply pins of the slice
+have metal that no wire or via joins to a source (PSM-9101), and it puts 0.44 W on the
+top's macros. Sign-off's own figures are 0.71% (slice) and 1.72% (top).

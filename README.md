@@ -22,7 +22,7 @@ commit. The design is not signed off.
 | Target (the specification's) | Measured | Met | Run |
 |---|---|---|---|
 | clk 1.4 GHz (714 ps), slice | full sign-off run: 28 checks pass (setup +14.7 ps, hold +13.0 ps, drc, lvs, gatesim, mutants); only `record` failed, on figures since renewed | met | `signoff run signoff/acl_slice.toml`, slice_full_r4, on the layout of runs/slice_outline_56.rst (runs/top_fourth_round.rst) |
-| clk 1.4 GHz (714 ps), top | setup -21.9 ps at SS on 29 endpoints (bus and header inputs); hold met; 14 slew misses | missed | `signoff run --only slack,electrical,clocks`, top_rH, commit da0aaf0 (runs/top_fourth_round.rst) |
+| clk 1.4 GHz (714 ps), top | setup -21.9 ps at SS on 29 endpoints (bus and header inputs); hold met; 14 slew misses; clock checks (port-register skew, clock slew) pass | missed | `signoff run --only slack,electrical,clocks`, top_rH, commit da0aaf0 (runs/top_fourth_round.rst) |
 | Flat timing, both levels | SS setup -61.3 ps, hold -28.1 ps; FF hold -25.8 ps, all on port paths | missed | `make targets-flat` on top_rH, commit da0aaf0 (runs/top_fourth_round.rst) |
 | Lookup rate 100% | 100% | met | bench run `+test=workload` (tb/README.rst) |
 | Key to result at most 22 cycles | 20 | met | bench run `+test=workload` |
@@ -30,7 +30,7 @@ commit. The design is not signed off.
 | Skew 120 ps over every clk register | 86.9 ps over 38,140 clock pins, flat at SS | met | `make targets-flat` on top_rH, commit da0aaf0 |
 | Insertion at most 650 ps | 595.2 ps, flat at SS | met | `make targets-flat` on top_rH, commit da0aaf0 |
 | SLVT at most 32% of cells | 15.2% (second round) | met, not rerun | `make targets` (runs/targets_second.rst) |
-| Static IR drop 3% over both levels, 1.5% at each | top 1.72% VDD (top_r13); slice 0.71% (slice_full_r4); summed script not rerun | missed | sign-off's ir check (runs/top_fourth_round.rst) |
+| Static IR drop 3% over both levels, 1.5% at each | top 1.72% VDD (top_r13); slice 0.71% (slice_full_r4); the summing script (`make targets-ir`) reads 107.8%, no measurement (signoff/pending) | missed | sign-off's ir check (runs/top_fourth_round.rst) |
 | Partitions at 56%, at most 1.2:1 | 56.04%, 394.74 x 337.77 um (133,331 um2), 1.169:1 | met | `make targets-utilization` (runs/slice_outline_56.rst) |
 | Top outline at most 720,000 um2 | 799.52 x 895.86 um, 716,262 um2 | met | top floorplan, third round |
 | Product rules | clock layers, padding, M7 reserve and kit rules clean; clock spacing: slice 4 pairs, top 21 pairs and 4 nets without the rule | missed | `make compliance` on top_rH, commit da0aaf0 |
