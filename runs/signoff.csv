@@ -18,3 +18,22 @@ acl_slice,setup_slack_ns,0.019
 acl_slice,synth_cells,38953
 acl_slice,timed_endpoints,49330
 acl_slice,wire_length_um,1.78472e+06
+harrier_acl,bench_completed_rate_pct,100
+harrier_acl,bench_latency_cycles,20
+harrier_acl,bench_load_accepted_pct,84.3
+harrier_acl,bench_load_completed_pct,84.1
+harrier_acl,bench_lookup_rate_pct,100
+harrier_acl,bench_workload_end_ns,24923.6
+harrier_acl,bench_workload_start_ns,16332.8
+harrier_acl,cell_area_um2,9993.45
+harrier_acl,core_area_um2,716262
+harrier_acl,die_area_um2,716262
+harrier_acl,excepted_endpoints,160
+harrier_acl,exceptions,8
+harrier_acl,hold_slack_ns,0.008782
+harrier_acl,max_delays_ns,0.357
+harrier_acl,period_ns,0.714
+harrier_acl,power_mw,1083.93
+harrier_acl,setup_slack_ns,-0.021856
+harrier_acl,synth_cells,34946
+harrier_acl,wire_length_um,2.40615e+06
