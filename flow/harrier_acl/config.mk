@@ -153,12 +153,27 @@ export TOP_ECO_HOLD_MARGIN = 5
 export TOP_ECO_CLOCK_SKEW = 40
 # Hold slack (ps) that the bus inputs keep when their spare hold buffers are taken off
 export TOP_ECO_HOLD_TRIM_MARGIN = 5
+# Inputs whose buffers in a row are judged once more on the routed wires, if their path
+# misses the setup margin (a regular expression on the port name)
+export TOP_ECO_TRIM_PORTS = ^(pkt_wr_in|hdr_key|hdr_valid)(\[|$$)
+# Hold slack (ps) that such a path keeps in the ECO's reading. The port net that a change
+# leaves is read on estimates until it is routed again: sign-off read up to 11.2 ps less
+# hold than the 5 ps kept there (hdr_key[379] at FF, run so_end2).
+export TOP_ECO_TRIM_HOLD_MARGIN = 15
 # The ECO times the design on the parasitics that sign-off extracts: the open timer's
 # extraction, with the kit's via resistances (setRC.tcl, in ohms) on the cut layers
 export TOP_ECO_RC_EXE = openroad
 export TOP_ECO_CUT_OHMS = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 # Slew margin (%) of the ECO's repair of slew and capacitance
 export TOP_ECO_SLEW_MARGIN = 10
+# The slew limit (ps) of the kit's slow views, and the masters that the ECO's last slew
+# repair tries for drivers of pins over it on the routed wires, weakest first (a logic
+# cell tries its own other sizes and Vt flavours)
+export TOP_ECO_SLEW_LIMIT = 320
+export TOP_ECO_SLEW_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export TOP_ECO_SLEW_INVERTERS = INVx4_ASAP7_75t_SL INVx6_ASAP7_75t_SL INVx8_ASAP7_75t_SL \
+  INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_SL
 # Masters that the ECO tries for port buffers on paths that miss setup
 export TOP_ECO_PORT_BUFFER_CELLS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL \
   BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL

@@ -1,6 +1,8 @@
 # Timing ECO on the routed top, on the parasitics that sign-off extracts, at both corners:
 # the routed clock tree evened out, spare hold buffers taken off the bus inputs, then
 # slew, setup and hold repair; only what changed is placed, routed and filled again.
+# A last round reads the routed result again: the inputs still short of setup, the other
+# setup misses and the slew misses are mended there, and their nets routed once more.
 # The stage's own constraints already hold port delays against a reference pin, which
 # OpenSTA cannot replace safely, so the session starts from the project's constraints
 # as before the tree and reads them again once the tree and wires are known.
@@ -373,6 +375,334 @@ utl::info FLW 980 "eco: wires of [dict size $touched] nets taken up"
 global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# Input paths once more on the routed wires. The repairs above judge hold on wires
+# they estimate for the nets they change, and left up to 93 ps of hold buffers on bus
+# inputs that sign-off then read with 76 ps of hold slack and 21.9 ps short of setup
+# (pkt_wr_in[969], run top_rH); on the header inputs the hold repair had sized a port
+# buffer to a hold cell (input186, 132 ps into 11 fF, hdr_key[266]). On each input of
+# TOP_ECO_TRIM_PORTS whose path still misses the setup margin, the buffers in a row
+# behind the port are judged on parasitics extracted again: the unheld ones are taken
+# off as far as the hold slack after them allows (their delay at the late corner
+# against the least hold slack of all corners, less TOP_ECO_HOLD_MARGIN), then each
+# held port buffer takes the master of TOP_ECO_PORT_BUFFER_CELLS that gives the most
+# setup slack with the hold margin kept.
+proc eco_input_chain {term} {
+  set chain {}
+  set net [$term getNet]
+  while {$net ne "NULL"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] != ([llength $chain] ? 0 : 1)} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $chain
+}
+# A buffer is bypassed by moving its loads to its input net, which can be undone; it is
+# taken out once the bypass is kept.
+proc eco_bypass {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set moved {}
+  foreach iterm [$out_net getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $inst} {
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $in_net
+      $load setDoNotTouch $held
+      lappend moved $iterm
+    }
+  }
+  return [list $in_net $out_net $moved]
+}
+proc eco_restore {record} {
+  lassign $record in_net out_net moved
+  foreach iterm $moved {
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $out_net
+    $load setDoNotTouch $held
+  }
+}
+proc eco_slacks {pin} {
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  if {![string is double -strict $setup] || ![string is double -strict $hold]
+      || abs($setup) > 1e6 || abs($hold) > 1e6} {
+    return {}
+  }
+  return [list $setup $hold]
+}
+proc eco_trim_input_paths {margin hold_margin pattern masters} {
+  set block [ord::get_db_block]
+  set ::eco_end_nets {}
+  set removed 0
+  set sized 0
+  set paths 0
+  foreach term [$block getBTerms] {
+    if {[$term getIoType] ne "INPUT" || ![regexp $pattern [$term getName]]} {
+      continue
+    }
+    set chain [eco_input_chain $term]
+    if {![llength $chain]} {
+      continue
+    }
+    set end_iterm [eco_single_load [[[lindex $chain end] findITerm Y] getNet]]
+    if {$end_iterm eq "NULL"} {
+      continue
+    }
+    set end [eco_pin $end_iterm]
+    set now [eco_slacks $end]
+    if {![llength $now] || [lindex $now 0] >= $margin} {
+      continue
+    }
+    incr paths
+    # Each change is timed at the path's end and kept only if setup gains and hold keeps
+    # its margin: the held port buffers are sized, the unheld buffers bypassed, the
+    # slowest first, and the port buffers sized again.
+    foreach step {size bypass size} {
+      set chain [eco_input_chain $term]
+      if {$step eq "size"} {
+        foreach inst $chain {
+          if {![$inst isDoNotTouch]} {
+            continue
+          }
+          set start [$inst getMaster]
+          set best $start
+          $inst setDoNotTouch 0
+          foreach name $masters {
+            set master [[ord::get_db] findMaster $name]
+            if {$master eq "NULL"} {
+              utl::error FLW 987 "no master $name"
+            }
+            $inst swapMaster $master
+            set value [eco_slacks $end]
+            if {[llength $value] && [lindex $value 0] > [lindex $now 0]
+                && [lindex $value 1] >= $hold_margin} {
+              set best $master
+              set now $value
+            }
+          }
+          $inst swapMaster $best
+          $inst setDoNotTouch 1
+          if {$best ne $start} {
+            incr sized
+          }
+        }
+      } else {
+        set free [lmap inst $chain {expr {[$inst isDoNotTouch] ? [continue] : [list [eco_delay $inst] $inst]}}]
+        foreach pair [lsort -real -decreasing -index 0 $free] {
+          set inst [lindex $pair 1]
+          set record [eco_bypass $inst]
+          set value [eco_slacks $end]
+          if {[llength $value] && [lindex $value 0] > [lindex $now 0]
+              && [lindex $value 1] >= $hold_margin} {
+            set now $value
+            lappend ::eco_end_nets [[lindex $record 0] getName]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy [lindex $record 1]
+            incr removed
+          } else {
+            eco_restore $record
+          }
+        }
+      }
+    }
+  }
+  utl::info FLW 989 "eco: $paths input paths short of setup on the routed wires: $removed buffers taken off, $sized port buffers sized"
+}
+# Slew on extracted wires: each driver of a pin over the slew limit, less the margin, is
+# sized among buffers or inverters of more strength, the smallest that brings its loads
+# under it, as long as the hold slack through it keeps the margin.
+proc eco_violating_slew_pins {file} {
+  report_check_types -max_slew -violators > $file
+  set pins {}
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return $pins
+}
+proc eco_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [eco_pin $iterm]
+    if {$pin eq ""} {
+      continue
+    }
+    set value [get_property $pin slew_max]
+    if {[string is double -strict $value] && $value > $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+proc eco_size_slew_drivers {limit margin hold_margin buffers inverters file} {
+  set target [expr {$limit * (1.0 - $margin / 100.0)}]
+  set block [ord::get_db_block]
+  set done {}
+  set sized 0
+  set left 0
+  # the pins over the limit itself are listed; their nets' drivers are sized to the target
+  foreach name [eco_violating_slew_pins $file] {
+    set cut [string last / $name]
+    set inst_name [string range $name 0 [expr {$cut - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::warn FLW 992 "eco: no instance for slew pin $name"
+      continue
+    }
+    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL" || [dict exists $done [$net getName]]} {
+      continue
+    }
+    dict set done [$net getName] 1
+    set inst [$driver getInst]
+    set start [$inst getMaster]
+    set kind [expr {[regexp {^(BUF|HB)} [$start getName]] ? $buffers : ([regexp {^INV} [$start getName]] ? $inverters : {})}]
+    if {![llength $kind] && [regexp {^(.+?)x[0-9p]+f?_(ASAP7_75t)_(R|L|SL)$} [$start getName] -> base kit]} {
+      # a logic cell: its other sizes and Vt flavours, smallest and slowest first
+      set found {}
+      foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+          set name [$master getName]
+          if {[regexp "^[string map {[ \\[ ] \\]} $base]x\[0-9p\]+f?_${kit}_(R|L|SL)\$" $name -> vt]
+              && $name ne [$start getName]} {
+            lappend found [list [$master getWidth] [lsearch {R L SL} $vt] $name]
+          }
+        }
+      }
+      set kind [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $found]] {lindex $entry 2}]
+    }
+    if {![llength $kind] || [$inst isDoNotTouch]} {
+      utl::warn FLW 993 "eco: slew at $name, driver [$inst getName] ([$start getName]) is not sized"
+      incr left
+      continue
+    }
+    set best $start
+    foreach master_name $kind {
+      set master [[ord::get_db] findMaster $master_name]
+      if {$master eq "NULL"} {
+        utl::error FLW 987 "no master $master_name"
+      }
+      $inst swapMaster $master
+      set hold [get_property [eco_pin $driver] slack_min]
+      if {[eco_net_slew $net] <= $target && [string is double -strict $hold] && $hold >= $hold_margin} {
+        set best $master
+        break
+      }
+    }
+    $inst swapMaster $best
+    if {$best ne $start} {
+      incr sized
+    } else {
+      utl::warn FLW 993 "eco: slew at $name, driver [$inst getName] ([$start getName]) finds no master"
+      incr left
+    }
+  }
+  utl::info FLW 991 "eco: $sized drivers sized for slew on the extracted wires, $left left"
+}
+if {[info exists ::env(TOP_ECO_TRIM_PORTS)] && $::env(TOP_ECO_TRIM_PORTS) ne ""} {
+  eco_extract eco_routed
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  global_route -start_incremental
+  eco_trim_input_paths $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_TRIM_HOLD_MARGIN) \
+    $::env(TOP_ECO_TRIM_PORTS) $::env(TOP_ECO_PORT_BUFFER_CELLS)
+  # The other paths short of setup on these wires (sign-off read the reset into the third
+  # slice at -12.8 ps behind a row of nine buffers that the earlier repair strung, run
+  # so_end2)
+  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
+  # Slew once more on the routed wires. The repair of slew above judges the wires it
+  # changes on estimates, and sign-off read 14 misses on the routed top (run top_rH:
+  # _42256_/A2 at 0.376 ns behind a BUFx2 on a long wire, the scan enable's loads behind
+  # another, against 0.32); the same timer on these parasitics reads each of them.
+  # The scan enable is held at 0 in the functional constraints, and in this session its
+  # loads then drop out of the slew report (10 of sign-off's misses were on them, run
+  # so_end3), so the hold is lifted for the repair.
+  unset_case_analysis [get_ports scan_en]
+  eco_size_slew_drivers $::env(TOP_ECO_SLEW_LIMIT) $::env(TOP_ECO_SLEW_MARGIN) \
+    $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SLEW_BUFFERS) $::env(TOP_ECO_SLEW_INVERTERS) \
+    $::env(REPORTS_DIR)/5_4_eco_slew.rpt
+  set_case_analysis 0 [get_ports scan_en]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus FIRM
+      lappend fixed $inst
+    }
+  }
+  product_padding
+  detailed_placement
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  set touched {}
+  foreach name $::eco_end_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 980 "eco: wires of [dict size $touched] nets taken up"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_end_drc.rpt -verbose 1
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
