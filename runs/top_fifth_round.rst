@@ -109,4 +109,28 @@ pass of the round would read them anew. That was not run.
 The layout of so_end5 is what the flow now builds. It has not had a full sign-off:
 its DRC, drop and product-rule figures are those of the fourth round's layout, which
 differs from it only in the cells and nets of the last round (183 buffers taken off,
-118 port buffers, 11 setup and 4 slew drivers sized, 307 nets routed again).
+118 port buffers sized, 18 cells resized by the setup repair, 4 drivers sized for slew,
+307 nets routed again).
+
+The project's target scripts on this layout (commit 9524631, with the slice's routed
+views), against the fourth round's:
+
+.. code-block:: text
+
+   make targets-flat                    fourth round (top_rH)   fifth round (so_end5)
+   skew over 38,140 clock pins, SS      86.9 ps                 86.6 ps     (at most 120)
+   insertion delay, SS                  595.2 ps                594.9 ps    (at most 650)
+   flat setup, SS                       -61.3 ps                -61.3 ps
+   flat hold, SS                        -28.1 ps                -36.2 ps
+   flat hold, FF                        -25.8 ps                -25.7 ps
+
+   make compliance                      fourth round            fifth round
+   top clock-spacing pairs              21 on 11 nets           20 on 10 nets
+   top clock nets without the rule      4                       4
+   slice clock-spacing pairs            4 on 3 nets             4 on 3 nets
+
+Flat hold at SS lost 8.1 ps on the south rank's inputs: flat timing holds the ports
+against the mean of all registers (546.1 ps, the slices' included), 16 ps ahead of the
+spine's registers that the top's own constraints and sign-off use, and the last round
+took hold buffers off those inputs against the latter. That gap between the two
+references is the flat timing row of signoff/pending.

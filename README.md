@@ -17,23 +17,24 @@ shows a routed slice.
 ## Targets and results
 
 Figures from the runs named, on this machine; each run's record in runs/ names its
-commit. The design is not signed off.
+commit. The slice is signed off (SIGNOFF PASS from a clean clone); the top, and so the
+design, is not.
 
 | Target (the specification's) | Measured | Met | Run |
 |---|---|---|---|
-| clk 1.4 GHz (714 ps), slice | full sign-off run: 28 checks pass (setup +14.7 ps, hold +13.0 ps, drc, lvs, gatesim, mutants); only `record` failed, on figures since renewed | met | `signoff run signoff/acl_slice.toml`, slice_full_r4, on the layout of runs/slice_outline_56.rst (runs/top_fourth_round.rst) |
-| clk 1.4 GHz (714 ps), top | setup -21.9 ps at SS on 29 endpoints (bus and header inputs); hold met; 14 slew misses; clock checks (port-register skew, clock slew) pass | missed | `signoff run --only slack,electrical,clocks`, top_rH, commit da0aaf0 (runs/top_fourth_round.rst) |
-| Flat timing, both levels | SS setup -61.3 ps, hold -28.1 ps; FF hold -25.8 ps, all on port paths | missed | `make targets-flat` on top_rH, commit da0aaf0 (runs/top_fourth_round.rst) |
+| clk 1.4 GHz (714 ps), slice | SIGNOFF PASS: 29 checks pass (setup +14.7 ps, hold +13.0 ps, drc, lvs, gatesim, mutants, ir, record) | met | `make signoff` in the first release run, clean clone of commit 4eb5083 (runs/release_attempt_1.rst) |
+| clk 1.4 GHz (714 ps), top | setup -6.8 ps at SS on 4 packet-bus inputs (0.013 ns in all); hold met (+2.8 ps); no slew miss; clock checks (port-register skew, clock slew) passed on the fourth round's layout, not rerun | missed | `signoff run --only slack,electrical`, so_end5, commit 9524631 (runs/top_fifth_round.rst); clocks: top_rH, commit da0aaf0 |
+| Flat timing, both levels | SS setup -61.3 ps, hold -36.2 ps; FF hold -25.7 ps, all on port paths | missed | `make targets-flat` on so_end5's layout, commit 9524631 (runs/top_fifth_round.rst) |
 | Lookup rate 100% | 100% | met | bench run `+test=workload` (tb/README.rst) |
 | Key to result at most 22 cycles | 20 | met | bench run `+test=workload` |
-| No router violations | slice 0, top 0 | met | `make route-slice`, `make route-top` (top_rH ECO), commit da0aaf0 |
-| Skew 120 ps over every clk register | 86.9 ps over 38,140 clock pins, flat at SS | met | `make targets-flat` on top_rH, commit da0aaf0 |
-| Insertion at most 650 ps | 595.2 ps, flat at SS | met | `make targets-flat` on top_rH, commit da0aaf0 |
+| No router violations | slice 0, top 0 | met | `make route-slice`, `make route-top` (so_end5's ECO), commit 9524631 |
+| Skew 120 ps over every clk register | 86.6 ps over 38,140 clock pins, flat at SS | met | `make targets-flat` on so_end5's layout, commit 9524631 |
+| Insertion at most 650 ps | 594.9 ps, flat at SS | met | `make targets-flat` on so_end5's layout, commit 9524631 |
 | SLVT at most 32% of cells | 15.2% (second round) | met, not rerun | `make targets` (runs/targets_second.rst) |
 | Static IR drop 3% over both levels, 1.5% at each | top 1.72% VDD (top_r13); slice 0.71% (slice_full_r4); the summing script (`make targets-ir`) reads 107.8%, no measurement (signoff/pending) | missed | sign-off's ir check (runs/top_fourth_round.rst) |
 | Partitions at 56%, at most 1.2:1 | 56.04%, 394.74 x 337.77 um (133,331 um2), 1.169:1 | met | `make targets-utilization` (runs/slice_outline_56.rst) |
 | Top outline at most 720,000 um2 | 799.52 x 895.86 um, 716,262 um2 | met | top floorplan, third round |
-| Product rules | clock layers, padding, M7 reserve and kit rules clean; clock spacing: slice 4 pairs, top 21 pairs and 4 nets without the rule | missed | `make compliance` on top_rH, commit da0aaf0 |
+| Product rules | clock layers, padding, M7 reserve and kit rules clean; clock spacing: slice 4 pairs, top 20 pairs and 4 nets without the rule | missed | `make compliance` on so_end5's layout, commit 9524631 |
 | Mutants 85% caught | slice 93.3%, top 93.3% | met | sign-off's mutant check at each level |
 | Coverage 90% lines and branches | 100% and 100% at both levels | met | sign-off's coverage check |
 | Cells about 270,000 | 290,757 routed at the freeze (4 x 57,066 + 62,493) at `ENTRIES` = 40 | estimate | route reports, second round |
@@ -44,16 +45,20 @@ The RTL is frozen at commit e3d9f5a (doc/plan.rst, RTL freeze). Both levels are
 routed at the specification's outline with no router violations, streamed to GDS
 and written out as views, and integration runs both through detailed routing.
 
-The slice at 56% passed every check of a full sign-off run but the record of its
-figures, which were then renewed (runs/signoff.csv); no full run has yet shown
-SIGNOFF PASS. The top's ECO now times the design on the parasitics that sign-off
-extracts, evens out the routed clock tree and balances the spine's registers to the
-slices': flat skew and insertion are met, and sign-off's setup miss fell from -35.1
-ps on 831 endpoints to -21.9 ps on 29. Open at the top: that setup miss, 14 slew
-misses, the drop at the south strip (1.72%), clock spacing in the product rules and
-flat port timing, each listed with its figure in `signoff/pending`. No full sign-off
-run, and so no DRC verdict, has been made on the top's current layout, and release
-1.0 has not been made.
+The slice is signed off: a release run from a clean clone of commit 4eb5083 (`make ci`,
+37 passed, then `make signoff`) printed SIGNOFF PASS for it with all 29 checks, DRC and
+LVS included (runs/release_attempt_1.rst). That run was stopped by hand ten minutes
+into the top's sign-off, since the top's DRC could not have ended within the session,
+so release 1.0 has not been made and the top's DRC has no verdict.
+
+The top's ECO now ends with a round on the routed wires, extracted again as sign-off
+does (runs/top_fifth_round.rst): sign-off's setup miss fell from -21.9 ps on 29
+endpoints to -6.8 ps on 4 packet-bus inputs, hold is met and no slew miss is left
+(run so_end5). Open at the top: that setup miss, the drop at the south strip (1.72%),
+clock spacing in the product rules, flat port timing and the DRC verdict, each listed
+with its figure in `signoff/pending`. The fifth round's layout has had only the
+slack and electrical checks and the record's checks; its full sign-off is the next
+release run.
 
 ## Building and testing
 
@@ -73,7 +78,7 @@ check and the fault runs of the utilization and feed-point checks included.
 
 `make signoff` rebuilds both levels to GDS, runs the full sign-off at each
 level and then the project's own target scripts, the scan shift runs and the
-four-state run. It is not part of `make ci`; a full sign-off of the slice took 61 minutes at four jobs alone (second round) and 2 hours beside other runs (fourth round).
+four-state run. It is not part of `make ci`; the slice's full sign-off took 97 minutes at four jobs in the first release run (its DRC ran for 93 of them, beside the other checks), and the top's DRC covers 5.4 times the slice's area.
 
 | Target | What it builds |
 |---|---|
