@@ -160,6 +160,8 @@ export TOP_ECO_TRIM_PORTS = ^(pkt_wr_in|hdr_key|hdr_valid)(\[|$$)
 # leaves is read on estimates until it is routed again: sign-off read up to 11.2 ps less
 # hold than the 5 ps kept there (hdr_key[379] at FF, run so_end2).
 export TOP_ECO_TRIM_HOLD_MARGIN = 15
+# Rounds of that last repair on the routed wires
+export TOP_ECO_END_ROUNDS = 2
 # The ECO times the design on the parasitics that sign-off extracts: the open timer's
 # extraction, with the kit's via resistances (setRC.tcl, in ohms) on the cut layers
 export TOP_ECO_RC_EXE = openroad

@@ -634,8 +634,11 @@ proc eco_size_slew_drivers {limit margin hold_margin buffers inverters file} {
   }
   utl::info FLW 991 "eco: $sized drivers sized for slew on the extracted wires, $left left"
 }
-if {[info exists ::env(TOP_ECO_TRIM_PORTS)] && $::env(TOP_ECO_TRIM_PORTS) ne ""} {
-  eco_extract eco_routed
+# Each round routes the nets it changed again, which moves a few neighbours; the next
+# round reads them anew.
+for {set round 1} {[info exists ::env(TOP_ECO_TRIM_PORTS)] && $::env(TOP_ECO_TRIM_PORTS) ne ""
+                   && $round <= $::env(TOP_ECO_END_ROUNDS)} {incr round} {
+  eco_extract eco_routed_$round
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -701,7 +704,7 @@ if {[info exists ::env(TOP_ECO_TRIM_PORTS)] && $::env(TOP_ECO_TRIM_PORTS) ne ""}
   }
   utl::info FLW 980 "eco: wires of [dict size $touched] nets taken up"
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_end_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_end${round}_drc.rpt -verbose 1
 }
 
 filler_placement $::env(FILL_CELLS)
