@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Fails on negative slack or router violations of a level that signoff/pending does not list."""
+"""Fails on negative slack or router violations of a level that signoff/pending does not list.
+
+Negative slack is listed by the level's sign-off row (LEVEL:slack) or, where sign-off
+meets timing but the flow's own report on the router's extraction does not, by a row
+flow_slack_LEVEL, which sign-off takes as a project item."""
 import argparse
 import pathlib
 import re
@@ -57,7 +61,7 @@ def main():
             slacks["slow"] = ("place", float(setup.group(1)), float(hold.group(1)))
         for corner, (stage, setup, hold) in sorted(slacks.items()):
             print(f"{name} {stage} {corner}: setup {setup:+.1f} ps, hold {hold:+.1f} ps")
-            if (setup < 0 or hold < 0) and not listed(keys, name, "slack"):
+            if (setup < 0 or hold < 0) and not listed(keys, name, "slack") and f"flow_slack_{name}" not in keys:
                 failures.append(f"{name}: negative slack at {stage} ({corner}) not listed in {args.pending}")
         if route_log != "-":
             counts = re.findall(r"Number of violations = (\d+)", pathlib.Path(route_log).read_text())
