@@ -68,6 +68,9 @@ Five runs led there; each added what the one before showed:
    end3    slew by driver sizing, scan_en held        -12.8    8   0.047 ns             -6.3 SS   10
    end4    hold margin 15 ps; setup repair added      -6.4    11   0.030 ns             +3.9      10
    end5    scan_en released for the driver sizing     -6.8     4   0.013 ns             +2.8      0
+   end6    the round run twice (four threads)         +3.0     0   0                    +0.03     0
+   end7    as end6, built at eight threads from       +3.0     0   0                    +0.03     0
+           commit e9cf384 (the flow's layout)
 
 In end1 the delay budget removed a fast buffer behind a slow held one
 (``hdr_key[241]``: the HB1xp67 port buffer then drove the next stage at 192 ps of
@@ -84,8 +87,8 @@ The flow's own final report (router's extraction) on end5: setup -1.0 ps at SS, 
 -6.3 ps at SS and -3.0 ps at FF; 0 router violations after the last route. Sign-off's
 figures above are the ones that count.
 
-What is left
-------------
+What is left after one round
+----------------------------
 
 Run so_end5 (commit 9524631's flow on the routed database of top_rH) at sign-off:
 electrical passes (no slew miss at any corner or mode, so its pending row goes), hold
@@ -134,3 +137,35 @@ against the mean of all registers (546.1 ps, the slices' included), 16 ps ahead 
 spine's registers that the top's own constraints and sign-off use, and the last round
 took hold buffers off those inputs against the latter. That gap between the two
 references is the flat timing row of signoff/pending.
+
+Two rounds
+----------
+
+The four inputs that end5 left had not been short of setup in top_rH; routing the last
+round's changes moved them by a few picoseconds. A second round
+(``TOP_ECO_END_ROUNDS = 2``) reads them anew: it found 11 inputs short of the 5 ps
+margin on its extraction (-6.4 ps at worst), took 13 more buffers off and sized 8 port
+buffers. Built at four threads (run so_end6) and again at eight from commit e9cf384
+(run so_end7, the flow's layout and the one committed), sign-off read the same
+figures:
+
+.. code-block:: text
+
+   mode   corner   setup (ps)                     hold (ps)
+   func   SS       +3.0  u_bus_south.q[921]/D     +0.03  u_bus_south.q[5]/D
+   func   TT       +60.1 u_bus_south.q[373]/D     +10.6  u_bus_south.q[5]/D
+   func   FF       +87.5 u_bus_south.q[373]/D     +3.8   u_key.header_0[379]/D
+   shift  SS, TT, FF  the same hold; setup +313 ps and more
+
+   slew: no pin over the limit (worst rebuffer1759/A, 0.314 against 0.32 ns)
+
+So the top's setup, hold and slew are met at sign-off on the routed top, with no margin
+to spare on hold at SS (0.03 ps on ``pkt_wr_in[5]``: the round keeps 15 ps of hold in
+its own reading, and sign-off reads that path 15 ps lower once its port net is routed).
+The slack check of so_end7 failed only on the pending row for setup, which it asked to
+remove; the row is gone.
+
+On so_end7's layout, ``make targets-flat`` read skew 86.6 ps and insertion 594.9 ps
+(met), flat setup -61.3 ps and flat hold -40.0 ps at SS and -25.7 ps at FF, and ``make
+compliance`` 21 clock-spacing pairs on 10 top nets (slice unchanged: 4 pairs on 3
+nets), the 4 nets into the slices' clock pins still without the rule.

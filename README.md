@@ -23,18 +23,18 @@ design, is not.
 | Target (the specification's) | Measured | Met | Run |
 |---|---|---|---|
 | clk 1.4 GHz (714 ps), slice | SIGNOFF PASS: 29 checks pass (setup +14.7 ps, hold +13.0 ps, drc, lvs, gatesim, mutants, ir, record) | met | `make signoff` in the first release run, clean clone of commit 4eb5083 (runs/release_attempt_1.rst) |
-| clk 1.4 GHz (714 ps), top | setup -6.8 ps at SS on 4 packet-bus inputs (0.013 ns in all); hold met (+2.8 ps); no slew miss; clock checks (port-register skew, clock slew) passed on the fourth round's layout, not rerun | missed | `signoff run --only slack,electrical`, so_end5, commit 9524631 (runs/top_fifth_round.rst); clocks: top_rH, commit da0aaf0 |
-| Flat timing, both levels | SS setup -61.3 ps, hold -36.2 ps; FF hold -25.7 ps, all on port paths | missed | `make targets-flat` on so_end5's layout, commit 9524631 (runs/top_fifth_round.rst) |
+| clk 1.4 GHz (714 ps), top | setup +3.0 ps at SS, hold +0.03 ps at SS, met at every corner and mode; no slew miss; clock checks (port-register skew, clock slew) passed on the fourth round's layout, not rerun | met | `signoff run --only size,design,placement,routing,bench,slack,electrical,exceptions,power --record`, so_end7, commit e9cf384 (runs/top_fifth_round.rst); clocks: top_rH, commit da0aaf0 |
+| Flat timing, both levels | SS setup -61.3 ps, hold -40.0 ps; FF hold -25.7 ps, all on port paths | missed | `make targets-flat` on so_end7's layout, commit e9cf384 (runs/top_fifth_round.rst) |
 | Lookup rate 100% | 100% | met | bench run `+test=workload` (tb/README.rst) |
 | Key to result at most 22 cycles | 20 | met | bench run `+test=workload` |
-| No router violations | slice 0, top 0 | met | `make route-slice`, `make route-top` (so_end5's ECO), commit 9524631 |
-| Skew 120 ps over every clk register | 86.6 ps over 38,140 clock pins, flat at SS | met | `make targets-flat` on so_end5's layout, commit 9524631 |
-| Insertion at most 650 ps | 594.9 ps, flat at SS | met | `make targets-flat` on so_end5's layout, commit 9524631 |
+| No router violations | slice 0, top 0 | met | `make route-slice`, `make route-top` (so_end7's ECO), commit e9cf384 |
+| Skew 120 ps over every clk register | 86.6 ps over 38,140 clock pins, flat at SS | met | `make targets-flat` on so_end7's layout, commit e9cf384 |
+| Insertion at most 650 ps | 594.9 ps, flat at SS | met | `make targets-flat` on so_end7's layout, commit e9cf384 |
 | SLVT at most 32% of cells | 15.2% (second round) | met, not rerun | `make targets` (runs/targets_second.rst) |
 | Static IR drop 3% over both levels, 1.5% at each | top 1.72% VDD (top_r13); slice 0.71% (slice_full_r4); the summing script (`make targets-ir`) reads 107.8%, no measurement (signoff/pending) | missed | sign-off's ir check (runs/top_fourth_round.rst) |
 | Partitions at 56%, at most 1.2:1 | 56.04%, 394.74 x 337.77 um (133,331 um2), 1.169:1 | met | `make targets-utilization` (runs/slice_outline_56.rst) |
 | Top outline at most 720,000 um2 | 799.52 x 895.86 um, 716,262 um2 | met | top floorplan, third round |
-| Product rules | clock layers, padding, M7 reserve and kit rules clean; clock spacing: slice 4 pairs, top 20 pairs and 4 nets without the rule | missed | `make compliance` on so_end5's layout, commit 9524631 |
+| Product rules | clock layers, padding, M7 reserve and kit rules clean; clock spacing: slice 4 pairs, top 21 pairs and 4 nets without the rule | missed | `make compliance` on so_end7's layout, commit e9cf384 |
 | Mutants 85% caught | slice 93.3%, top 93.3% | met | sign-off's mutant check at each level |
 | Coverage 90% lines and branches | 100% and 100% at both levels | met | sign-off's coverage check |
 | Cells about 270,000 | 290,757 routed at the freeze (4 x 57,066 + 62,493) at `ENTRIES` = 40 | estimate | route reports, second round |
@@ -51,14 +51,15 @@ LVS included (runs/release_attempt_1.rst). That run was stopped by hand ten minu
 into the top's sign-off, since the top's DRC could not have ended within the session,
 so release 1.0 has not been made and the top's DRC has no verdict.
 
-The top's ECO now ends with a round on the routed wires, extracted again as sign-off
-does (runs/top_fifth_round.rst): sign-off's setup miss fell from -21.9 ps on 29
-endpoints to -6.8 ps on 4 packet-bus inputs, hold is met and no slew miss is left
-(run so_end5). Open at the top: that setup miss, the drop at the south strip (1.72%),
-clock spacing in the product rules, flat port timing and the DRC verdict, each listed
-with its figure in `signoff/pending`. The fifth round's layout has had only the
-slack and electrical checks and the record's checks; its full sign-off is the next
-release run.
+The top's ECO now ends with two rounds on the routed wires, extracted again as
+sign-off does (runs/top_fifth_round.rst): sign-off's setup went from -21.9 ps on 29
+endpoints to +3.0 ps, hold is met at every corner (+0.03 ps at SS, with nothing to
+spare) and no slew miss is left (run so_end7, commit e9cf384). Open at the top: the
+drop at the south strip (1.72%, fourth round's layout), clock spacing in the product
+rules, flat port timing and the DRC verdict, each listed with its figure in
+`signoff/pending`. The fifth round's layout has had sign-off's size, design,
+placement, routing, bench, slack, electrical, exceptions and power checks, not yet a
+full run; that is the next release run.
 
 ## Building and testing
 
