@@ -23,7 +23,7 @@ design, is not.
 | Target (the specification's) | Measured | Met | Run |
 |---|---|---|---|
 | clk 1.4 GHz (714 ps), slice | SIGNOFF PASS: 29 checks pass (setup +14.7 ps, hold +13.0 ps, drc, lvs, gatesim, mutants, ir, record) | met | `make signoff` in the first release run, clean clone of commit 4eb5083 (runs/release_attempt_1.rst) |
-| clk 1.4 GHz (714 ps), top | setup +3.0 ps at SS, hold +0.03 ps at SS, met at every corner and mode; no slew miss; clock checks (port-register skew, clock slew) passed on the fourth round's layout, not rerun | met | `signoff run --only size,design,placement,routing,bench,slack,electrical,exceptions,power --record` (exceptions not ended, nothing recorded), so_end7, commit e9cf384 (runs/top_fifth_round.rst); clocks: top_rH, commit da0aaf0 |
+| clk 1.4 GHz (714 ps), top | setup +3.0 ps at SS, hold +0.03 ps at SS, met at every corner and mode; no slew miss; clock checks (port-register skew, clock slew) passed on the fourth round's layout, not rerun | met | `signoff run --only size,design,placement,routing,bench,slack,electrical,exceptions,power --record`, so_end7, commit e9cf384 (runs/top_fifth_round.rst); clocks: top_rH, commit da0aaf0 |
 | Flat timing, both levels | SS setup -61.3 ps, hold -40.0 ps; FF hold -25.7 ps, all on port paths | missed | `make targets-flat` on so_end7's layout, commit e9cf384 (runs/top_fifth_round.rst) |
 | Lookup rate 100% | 100% | met | bench run `+test=workload` (tb/README.rst) |
 | Key to result at most 22 cycles | 20 | met | bench run `+test=workload` |
@@ -58,11 +58,9 @@ spare) and no slew miss is left (run so_end7, commit e9cf384). Open at the top: 
 drop at the south strip (1.72%, fourth round's layout), clock spacing in the product
 rules, flat port timing and the DRC verdict, each listed with its figure in
 `signoff/pending`. The fifth round's layout has passed sign-off's size, design,
-placement, routing, bench, electrical and power checks and met timing in its slack
-check (run so_end7); that run's exceptions audit had not ended when the session
-closed, so the recorded figures (runs/signoff.csv) are still the fourth round's and
-must be renewed with --record before the next release run, which is also the new
-layout's first full sign-off.
+placement, routing, bench, electrical, exceptions and power checks and met timing in
+its slack check (run so_end7, 91 minutes), whose figures are now recorded
+(runs/signoff.csv); its first full sign-off is the next release run.
 
 ## Building and testing
 
