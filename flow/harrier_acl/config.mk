@@ -179,6 +179,12 @@ export TOP_ECO_SLEW_INVERTERS = INVx4_ASAP7_75t_SL INVx6_ASAP7_75t_SL INVx8_ASAP
 # Masters that the ECO tries for port buffers on paths that miss setup
 export TOP_ECO_PORT_BUFFER_CELLS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL \
   BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+# M7 straps over the slices, laid after the ECO's routing (slice_straps.tcl): the clearance
+# (um) kept along the track from any wire or via, and the grid's vias that join them to
+# the slices' M6 pins and to the M8 straps
+export TOP_STRAP_CLEARANCE = 0.3
+export TOP_STRAP_VIA_M6_M7 = via6_7_32_288_4_1_78_78
+export TOP_STRAP_VIA_M7_M8 = via7_8_32_1600_21_1_78_78
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_post.tcl
 
 # reports

@@ -711,5 +711,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# M7 straps over the slices, where the routed wires leave their tracks free
+source [file join [file dirname [info script]] slice_straps.tcl]
+
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 utl::info FLW 981 "eco: database written"

@@ -12,7 +12,8 @@ TOP_RESULTS := $(CURDIR)/$(TOP_BUILD)/orfs/results/asap7/harrier_acl/base
 # the hooks of the stages after placement rebuild only from their own stage
 TOP_LATE_HOOKS := flow/harrier_acl/cts_pre.tcl flow/harrier_acl/cts_post.tcl \
   flow/harrier_acl/grt_pre.tcl flow/harrier_acl/grt_post.tcl flow/harrier_acl/eco.tcl \
-  flow/harrier_acl/final_post.tcl flow/harrier_acl/port_buffers.tcl flow/harrier_acl/bus_scan_enable.tcl
+  flow/harrier_acl/final_post.tcl flow/harrier_acl/port_buffers.tcl flow/harrier_acl/bus_scan_enable.tcl \
+  flow/harrier_acl/slice_straps.tcl
 TOP_FLOW_FILES := flow/harrier_acl/config.mk \
   $(filter-out $(TOP_LATE_HOOKS),$(wildcard flow/harrier_acl/*.tcl)) $(wildcard flow/common/*.tcl) \
   $(PNR_FLOW_FILES)
@@ -162,6 +163,7 @@ $(TOP_BUILD)/route.def: $(TOP_BUILD)/grt.def
 	cat $(TOP_BUILD)/route_figures.txt
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/route.def flow/harrier_acl/eco.tcl flow/harrier_acl/final_post.tcl \
+  flow/harrier_acl/slice_straps.tcl \
   flow/common/signoff_rc.tcl $(PNR_ECO_FILES)
 	cp $(TOP_RESULTS)/5_route_routed.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/harrier_acl/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
