@@ -246,6 +246,17 @@ The slice's drop analysis takes its supply only where the top has straps over
 its M6 pins, so the sideways flow under the bus is counted in the slice's
 share.
 
+As built, the strap groups over the slices are not all laid. The closures that keep
+each bus wire on its column over the slices stand on the tracks beside every strap,
+and the grid generator leaves out a strap with an obstruction on the next track, so
+the grid itself ends every strap in the bus's span at the slice edges. The router
+then ran some bus wires on those free tracks. The top's ECO therefore lays the straps
+after the last routing, wherever the routed wires leave a strap track free (603
+pieces, 200 mm, run straps2), and the slices take the rest of their current sideways
+under the bus wires that hold strap tracks (runs/top_supply.rst). Laying every strap
+with the grid needs the bus held to its columns over the channel between the slices
+as well, which the first attempt at it did not achieve.
+
 The 3% static drop is split into 1.5% for the slice and 1.5% for the top,
 since their drops add. At 0.63 V a 64x256 SRAM draws 2.38 mA and a 2048x39
 SRAM 1.59 mA.

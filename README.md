@@ -23,18 +23,18 @@ design, is not.
 | Target (the specification's) | Measured | Met | Run |
 |---|---|---|---|
 | clk 1.4 GHz (714 ps), slice | SIGNOFF PASS: 29 checks pass (setup +14.7 ps, hold +13.0 ps, drc, lvs, gatesim, mutants, ir, record) | met | `make signoff` in the first release run, clean clone of commit 4eb5083 (runs/release_attempt_1.rst) |
-| clk 1.4 GHz (714 ps), top | setup +3.0 ps at SS, hold +0.03 ps at SS, met at every corner and mode; no slew miss; clock checks (port-register skew, clock slew) passed on the fourth round's layout, not rerun | met | `signoff run --only size,design,placement,routing,bench,slack,electrical,exceptions,power --record`, so_end7, commit e9cf384 (runs/top_fifth_round.rst); clocks: top_rH, commit da0aaf0 |
+| clk 1.4 GHz (714 ps), top | setup +0.8 ps at SS, hold +0.03 ps at SS, met at every corner and mode; no slew miss; lvs and grid pass; clock checks (port-register skew, clock slew) passed on the fourth round's layout, not rerun | met | `signoff run --only ir,slack,electrical,routing,lvs,drc,grid`, straps2, commit 7db4232 (runs/top_supply.rst); clocks: top_rH, commit da0aaf0 |
 | Flat timing, both levels | SS setup -61.3 ps, hold -40.0 ps; FF hold -25.7 ps, all on port paths | missed | `make targets-flat` on so_end7's layout, commit e9cf384 (runs/top_fifth_round.rst) |
 | Lookup rate 100% | 100% | met | bench run `+test=workload` (tb/README.rst) |
 | Key to result at most 22 cycles | 20 | met | bench run `+test=workload` |
-| No router violations | slice 0, top 0 | met | `make route-slice`, `make route-top` (so_end7's ECO), commit e9cf384 |
+| No router violations | slice 0, top 0 | met | `make route-slice`, `make route-top` (the ECO with the straps), commit 7db4232 |
 | Skew 120 ps over every clk register | 86.6 ps over 38,140 clock pins, flat at SS | met | `make targets-flat` on so_end7's layout, commit e9cf384 |
 | Insertion at most 650 ps | 594.9 ps, flat at SS | met | `make targets-flat` on so_end7's layout, commit e9cf384 |
 | SLVT at most 32% of cells | 15.2% (second round) | met, not rerun | `make targets` (runs/targets_second.rst) |
-| Static IR drop 3% over both levels, 1.5% at each | top 1.72% VDD (top_r13); slice 0.71% (slice_full_r4); the summing script (`make targets-ir`) reads 107.8%, no measurement (signoff/pending) | missed | sign-off's ir check (runs/top_fourth_round.rst) |
+| Static IR drop 3% over both levels, 1.5% at each | top 6.37% VDD and 5.30% VSS with the slices' current (straps2); slice 0.71% (slice_full_r4); summing script (`make targets-ir`, the router's analysis) 4.232% VDD, 3.795% VSS | missed | sign-off's ir check (runs/top_supply.rst); `make targets-ir`, commit 7db4232 |
 | Partitions at 56%, at most 1.2:1 | 56.04%, 394.74 x 337.77 um (133,331 um2), 1.169:1 | met | `make targets-utilization` (runs/slice_outline_56.rst) |
 | Top outline at most 720,000 um2 | 799.52 x 895.86 um, 716,262 um2 | met | top floorplan, third round |
-| Product rules | clock layers, padding, M7 reserve and kit rules clean; clock spacing: slice 4 pairs, top 21 pairs and 4 nets without the rule | missed | `make compliance` on so_end7's layout, commit e9cf384 |
+| Product rules | clock layers, padding, M7 reserve and kit rules clean; clock spacing: slice 4 pairs, top 21 pairs and 4 nets without the rule | missed | `make compliance` on so_end7's layout, commit e9cf384, and on commit 7db4232 (same counts) |
 | Mutants 85% caught | slice 93.3%, top 93.3% | met | sign-off's mutant check at each level |
 | Coverage 90% lines and branches | 100% and 100% at both levels | met | sign-off's coverage check |
 | Cells about 270,000 | 290,757 routed at the freeze (4 x 57,066 + 62,493) at `ENTRIES` = 40 | estimate | route reports, second round |
@@ -49,18 +49,24 @@ The slice is signed off: a release run from a clean clone of commit 4eb5083 (`ma
 37 passed, then `make signoff`) printed SIGNOFF PASS for it with all 29 checks, DRC and
 LVS included (runs/release_attempt_1.rst). That run was stopped by hand ten minutes
 into the top's sign-off, since the top's DRC could not have ended within the session,
-so release 1.0 has not been made and the top's DRC has no verdict.
+so release 1.0 was not made in that run.
 
-The top's ECO now ends with two rounds on the routed wires, extracted again as
-sign-off does (runs/top_fifth_round.rst): sign-off's setup went from -21.9 ps on 29
-endpoints to +3.0 ps, hold is met at every corner (+0.03 ps at SS, with nothing to
-spare) and no slew miss is left (run so_end7, commit e9cf384). Open at the top: the
-drop at the south strip (1.72%, fourth round's layout), clock spacing in the product
-rules, flat port timing and the DRC verdict, each listed with its figure in
-`signoff/pending`. The fifth round's layout has passed sign-off's size, design,
-placement, routing, bench, electrical, exceptions and power checks and met timing in
-its slack check (run so_end7, 91 minutes), whose figures are now recorded
-(runs/signoff.csv); its first full sign-off is the next release run.
+The top's ECO ends with two rounds on the routed wires, extracted again as sign-off
+does (runs/top_fifth_round.rst), and then lays the M7 straps over the slices that the
+grid could not (runs/top_supply.rst). Sign-off meets timing at every corner and mode
+on the committed layout (setup +0.8 ps and hold +0.03 ps at SS, no slew miss, run
+straps2, commit 7db4232), and its lvs and grid checks pass there.
+
+The top's drop analysis had left the slices' current out, and so read 1.72%; it now
+draws each slice's recorded power from the top's grid, and the top reads 6.37% on VDD
+and 5.30% on VSS against 1.5% (17.56% and 16.29% before the straps were laid). The
+top's first DRC verdict (run drc_top1, on the fifth round's layout) failed one rule,
+V7.M7.EN.1, at 170 grid strap ends that the ECO now lengthens; the DRC of the committed
+layout had not ended when the session closed. Open at the top, each listed with its
+figure in `signoff/pending`: the drop, the DRC verdict, clock spacing in the product
+rules and flat port timing. Release 1.0 has not been made: its run (`make ci`, then
+`make signoff`) has not yet been run to its end, since the top's DRC alone takes over
+two and a half hours at twelve jobs.
 
 ## Building and testing
 
@@ -80,7 +86,7 @@ check and the fault runs of the utilization and feed-point checks included.
 
 `make signoff` rebuilds both levels to GDS, runs the full sign-off at each
 level and then the project's own target scripts, the scan shift runs and the
-four-state run. It is not part of `make ci`; the slice's full sign-off took 97 minutes at four jobs in the first release run (its DRC ran for 93 of them, beside the other checks), and the top's DRC covers 5.4 times the slice's area.
+four-state run. It is not part of `make ci`; the slice's full sign-off took 97 minutes at four jobs in the first release run (its DRC ran for 93 of them, beside the other checks), and the top's DRC alone took 9,323 s at twelve jobs (run drc_top1).
 
 | Target | What it builds |
 |---|---|
