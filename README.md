@@ -24,12 +24,12 @@ design, is not.
 |---|---|---|---|
 | clk 1.4 GHz (714 ps), slice | SIGNOFF PASS: 29 checks pass (setup +14.7 ps, hold +13.0 ps, drc, lvs, gatesim, mutants, ir, record) | met | `make signoff` in the first release run, clean clone of commit 4eb5083 (runs/release_attempt_1.rst) |
 | clk 1.4 GHz (714 ps), top | setup +0.8 ps at SS, hold +0.03 ps at SS, met at every corner and mode; no slew miss; lvs and grid pass; clock checks (port-register skew, clock slew) passed on the fourth round's layout, not rerun | met | `signoff run --only ir,slack,electrical,routing,lvs,drc,grid`, straps2, commit 7db4232 (runs/top_supply.rst); clocks: top_rH, commit da0aaf0 |
-| Flat timing, both levels | SS setup -61.3 ps, hold -40.0 ps; FF hold -25.7 ps, all on port paths | missed | `make targets-flat` on so_end7's layout, commit e9cf384 (runs/top_fifth_round.rst) |
+| Flat timing, both levels | SS setup -61.3 ps, hold -40.0 ps; FF hold -25.7 ps, all on port paths | missed | `make targets-flat` on so_end7's layout, commit e9cf384 (runs/top_fifth_round.rst), and on commit 7db4232 (same figures) |
 | Lookup rate 100% | 100% | met | bench run `+test=workload` (tb/README.rst) |
 | Key to result at most 22 cycles | 20 | met | bench run `+test=workload` |
 | No router violations | slice 0, top 0 | met | `make route-slice`, `make route-top` (the ECO with the straps), commit 7db4232 |
-| Skew 120 ps over every clk register | 86.6 ps over 38,140 clock pins, flat at SS | met | `make targets-flat` on so_end7's layout, commit e9cf384 |
-| Insertion at most 650 ps | 594.9 ps, flat at SS | met | `make targets-flat` on so_end7's layout, commit e9cf384 |
+| Skew 120 ps over every clk register | 86.6 ps over 38,140 clock pins, flat at SS | met | `make targets-flat` on so_end7's layout, commit e9cf384, and on commit 7db4232 (same figure) |
+| Insertion at most 650 ps | 594.9 ps, flat at SS | met | `make targets-flat` on so_end7's layout, commit e9cf384, and on commit 7db4232 (same figure) |
 | SLVT at most 32% of cells | 15.2% (second round) | met, not rerun | `make targets` (runs/targets_second.rst) |
 | Static IR drop 3% over both levels, 1.5% at each | top 6.37% VDD and 5.30% VSS with the slices' current (straps2); slice 0.71% (slice_full_r4); summing script (`make targets-ir`, the router's analysis) 4.232% VDD, 3.795% VSS | missed | sign-off's ir check (runs/top_supply.rst); `make targets-ir`, commit 7db4232 |
 | Partitions at 56%, at most 1.2:1 | 56.04%, 394.74 x 337.77 um (133,331 um2), 1.169:1 | met | `make targets-utilization` (runs/slice_outline_56.rst) |
