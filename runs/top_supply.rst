@@ -126,6 +126,20 @@ The compliance report (``make compliance``) is unchanged by the straps: top 21
 clock-spacing pairs on 10 nets and the 4 nets into the slices' clock pins without the
 rule, slice 4 pairs.
 
+Clock nets into the slices (product rule), an attempt not kept
+--------------------------------------------------------------
+
+The tree stage counts a net into a slice's clock pin as a leaf, so the four such nets
+carry no double-spacing rule. In a separate work tree the ECO gave them the rule after
+the routed tree was evened out, and laid them again with the ECO's own routing (a loop
+over the clock nets whose inputs include an ``acl_slice`` pin, setting
+``clock_double_space`` and adding them to the nets the ECO re-lays). The compliance
+report then passed the rule on all 373 non-leaf clock nets and found 12 close pairs in
+place of 21, and the router's final report read hold -6.2 ps in place of -10.0 ps; but
+sign-off (run clockrule, ``--only slack,electrical``) read setup -6.9 ps on one bus input,
+``pkt_wr_in[1035]`` into ``u_bus_south``, with hold +5.9 ps and electrical 13 of 13.
+Not kept: the layout would need a setup fix on that input and its own full sign-off.
+
 What is left
 ------------
 
@@ -142,3 +156,6 @@ What is left
   straps reached the slices; the slice's share there came from feeding it only at the
   few straps that then crossed it).
 - The DRC verdict of the committed layout (run straps2 not ended).
+- Clock spacing: 21 pairs at the top and the 4 nets into the slices' clock pins without
+  the rule; the attempt above, the third on this rule, fixed the 4 nets and 9 pairs but
+  cost 6.9 ps of setup on one bus input.
