@@ -98,7 +98,7 @@ Static drop VSS (sign-off)     16.29% with it       not run              5.30%
 Setup SS (sign-off)            +3.0 ps              +0.8 ps              +0.8 ps
 Hold SS (sign-off)             +0.03 ps             +0.03 ps             +0.03 ps
 Electrical (slew, load)        13 of 13 pass        13 of 13 pass        13 of 13 pass
-DRC                            V7.M7.EN.1, 170      not run              not ended
+DRC                            V7.M7.EN.1, 170      not run              V7.M7.EN.1, 3
 Flow's SS setup / hold         -1.0 / -10.0 ps      -2.5 / -10.0 ps      -2.5 / -10.0 ps
 =============================  ===================  ===================  ===================
 
@@ -117,10 +117,21 @@ terminals:
          fail drop/VDD: 6.3721 % (at most 1.5), 44.6 mV at u_slice1 (602.154, 183.417)
          fail drop/VSS: 5.3033 % (at most 1.5), 37.1 mV at u_slice0 (197.37, 183.033)
 
-Its DRC had checked 247 of its 1,440 windows at 00:08, about seven windows a minute
-beside the other checks, with no V7.M7.EN.1 marker among them; it could not end within
-the session, so neither its DRC verdict nor its record (``--record``) was written, and
-runs/signoff.csv still holds so_end7's setup of +3.0 ps.
+Its DRC ran to the end (9,659 s) and failed the same rule at 3 places, against 170 on
+the fifth round's layout; the three lie in the channel between slices 2 and 3 at the
+north strip, where the ECO left 3 strap ends unlengthened for a wire nearby:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 9659 s
+         fail rule/V7.M7.EN.1: 3 of 'Min. enclosure of V7 by M7 on at least two
+              opposite sides : 11nm' at (396.56, 879.62) in harrier_acl, (398.61,
+              879.62) in harrier_acl, (402.70, 879.62) in harrier_acl
+         note: the deck ran on 1440 of the die's 7200 windows; --seed draws others
+         note: 581067 markers lie in 14 rules that stock blocks break too, and are
+               not judged
+
+Its record was written: runs/signoff.csv now holds setup +0.8 ps (0.000837 ns).
 
 The compliance report (``make compliance``) is unchanged by the straps: top 21
 clock-spacing pairs on 10 nets and the 4 nets into the slices' clock pins without the
@@ -155,7 +166,9 @@ What is left
   VSS 3.795% = slice 1.224% + top 2.571%, against 3% (it read 107.8% before the
   straps reached the slices; the slice's share there came from feeding it only at the
   few straps that then crossed it).
-- The DRC verdict of the committed layout (run straps2 not ended).
+- DRC: 3 V7.M7.EN.1 markers at strap ends in the channel at the north strip, which
+  the ECO left for a wire within its clearance; those ends need a via of fewer cuts or
+  the wire moved.
 - Clock spacing: 21 pairs at the top and the 4 nets into the slices' clock pins without
   the rule; the attempt above, the third on this rule, fixed the 4 nets and 9 pairs but
   cost 6.9 ps of setup on one bus input.

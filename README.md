@@ -23,7 +23,7 @@ design, is not.
 | Target (the specification's) | Measured | Met | Run |
 |---|---|---|---|
 | clk 1.4 GHz (714 ps), slice | SIGNOFF PASS: 29 checks pass (setup +14.7 ps, hold +13.0 ps, drc, lvs, gatesim, mutants, ir, record) | met | `make signoff` in the first release run, clean clone of commit 4eb5083 (runs/release_attempt_1.rst) |
-| clk 1.4 GHz (714 ps), top | setup +0.8 ps at SS, hold +0.03 ps at SS, met at every corner and mode; no slew miss; lvs and grid pass; clock checks (port-register skew, clock slew) passed on the fourth round's layout, not rerun | met | `signoff run --only ir,slack,electrical,routing,lvs,drc,grid`, straps2, commit 7db4232 (runs/top_supply.rst); clocks: top_rH, commit da0aaf0 |
+| clk 1.4 GHz (714 ps), top | setup +0.8 ps at SS, hold +0.03 ps at SS, met at every corner and mode; no slew miss; lvs, routing and grid pass; drc fails at 3 strap ends; clock checks (port-register skew, clock slew) passed on the fourth round's layout, not rerun | met | `signoff run --only ir,slack,electrical,routing,lvs,drc,grid`, straps2, commit 7db4232 (runs/top_supply.rst); clocks: top_rH, commit da0aaf0 |
 | Flat timing, both levels | SS setup -61.3 ps, hold -40.0 ps; FF hold -25.7 ps, all on port paths | missed | `make targets-flat` on so_end7's layout, commit e9cf384 (runs/top_fifth_round.rst), and on commit 7db4232 (same figures) |
 | Lookup rate 100% | 100% | met | bench run `+test=workload` (tb/README.rst) |
 | Key to result at most 22 cycles | 20 | met | bench run `+test=workload` |
@@ -55,7 +55,8 @@ The top's ECO ends with two rounds on the routed wires, extracted again as sign-
 does (runs/top_fifth_round.rst), and then lays the M7 straps over the slices that the
 grid could not (runs/top_supply.rst). Sign-off meets timing at every corner and mode
 on the committed layout (setup +0.8 ps and hold +0.03 ps at SS, no slew miss, run
-straps2, commit 7db4232), and its lvs and grid checks pass there.
+straps2, commit 7db4232), and its lvs, routing and grid checks pass there; its figures are recorded in
+runs/signoff.csv.
 
 The top's drop analysis had left the slices' current out, and so read 1.72%; it now
 draws each slice's recorded power from the top's grid, and the top reads 6.37% on VDD
