@@ -62,9 +62,10 @@ The top's drop analysis had left the slices' current out, and so read 1.72%; it 
 draws each slice's recorded power from the top's grid, and the top reads 6.37% on VDD
 and 5.30% on VSS against 1.5% (17.56% and 16.29% before the straps were laid). The
 top's first DRC verdict (run drc_top1, on the fifth round's layout) failed one rule,
-V7.M7.EN.1, at 170 grid strap ends that the ECO now lengthens; the DRC of the committed
-layout had not ended when the session closed. Open at the top, each listed with its
-figure in `signoff/pending`: the drop, the DRC verdict, clock spacing in the product
+V7.M7.EN.1, at 170 grid strap ends that the ECO now lengthens; on the committed layout
+the same rule fails at 3 strap ends that a nearby wire kept short (run straps2). Open at
+the top, each listed with its figure in `signoff/pending`: the drop, those 3 DRC markers,
+clock spacing in the product
 rules and flat port timing. Release 1.0 has not been made: its run (`make ci`, then
 `make signoff`) has not yet been run to its end, since the top's DRC alone takes over
 two and a half hours at twelve jobs.
