@@ -153,11 +153,28 @@ proc straps_free {low high spans} {
 # The grid generator ends some M7 straps at the edge of an M8 strap, 4 nm past the last
 # V7 cut, where the deck asks 11 nm (V7.M7.EN.1: 170 markers in the top's DRC, run
 # drc_top1, at the north strip and the slice edges). Each such end is lengthened to the
-# cut's reach of straps_cut_reach, unless a wire lies within the clearance there.
+# cut's reach of straps_cut_reach, unless a wire lies within the clearance there. At such
+# an end the via loses its cut row nearest the end instead (3 ends of the sixth round's
+# layout, run straps2): its copy with one row fewer stands half a cut pitch further in,
+# so that the strap reaches past the new last cut by more than the enclosure.
+proc straps_short_via {block via} {
+  set name "[$via getName]_short"
+  set short [$block findVia $name]
+  if {$short ne "NULL"} {
+    return $short
+  }
+  set params [$via getViaParams]
+  $params setNumCutRows [expr {[$params getNumCutRows] - 1}]
+  set short [odb::dbVia_create $block $name]
+  $short setViaParams $params
+  return $short
+}
+
 proc straps_mend_ends {block occupied} {
   set tech [[ord::get_db] getTech]
   set m7 [$tech findLayer M7]
   set mended 0
+  set shortened 0
   set left 0
   foreach name {VDD VSS} {
     set net [$block findNet $name]
@@ -184,7 +201,7 @@ proc straps_mend_ends {block occupied} {
               set cut [expr {max($cut, abs([$box yMin]), abs([$box yMax]))}]
             }
           }
-          dict lappend vias $x [list $y $cut [straps_cut_reach $via]]
+          dict lappend vias $x [list $y $cut [straps_cut_reach $via] $sbox $swire]
         } elseif {[$sbox getTechLayer] eq $m7} {
           lappend straps [list $swire $sbox]
         }
@@ -201,6 +218,7 @@ proc straps_mend_ends {block occupied} {
       set y2 [$sbox yMax]
       set low $y1
       set high $y2
+      set short_ends {}
       foreach via [dict get $vias $x] {
         lassign $via y cut reach
         if {$y < $y1 || $y > $y2} {
@@ -208,9 +226,11 @@ proc straps_mend_ends {block occupied} {
         }
         if {$y - $cut - $y1 < $enclosure} {
           set low [expr {min($low, $y - $reach)}]
+          lappend short_ends [list $via 1]
         }
         if {$y2 - $y - $cut < $enclosure} {
           set high [expr {max($high, $y + $reach)}]
+          lappend short_ends [list $via -1]
         }
       }
       if {$low == $y1 && $high == $y2} {
@@ -226,7 +246,22 @@ proc straps_mend_ends {block occupied} {
         }
       }
       if {!$clear} {
-        incr left
+        foreach end $short_ends {
+          lassign $end via direction
+          lassign $via y cut reach via_box via_swire
+          set block_via [$via_box getBlockVia]
+          if {![$block_via hasParams] || [[$block_via getViaParams] getNumCutRows] < 2} {
+            incr left
+            continue
+          }
+          set params [$block_via getViaParams]
+          # one row fewer, moved half a cut pitch away from the end
+          set shift [expr {$direction * ([$params getYCutSize] + [$params getYCutSpacing]) / 2}]
+          set short [straps_short_via $block $block_via]
+          odb::dbSBox_destroy $via_box
+          odb::dbSBox_create $via_swire $short $x [expr {$y + $shift}] STRIPE
+          incr shortened
+        }
         continue
       }
       set x1 [$sbox xMin]
@@ -236,8 +271,8 @@ proc straps_mend_ends {block occupied} {
       incr mended
     }
   }
-  utl::info FLW 971 "slice straps: $mended M7 strap ends lengthened past their V7 cuts, $left left\
- for wires nearby"
+  utl::info FLW 971 "slice straps: $mended M7 strap ends lengthened past their V7 cuts, $shortened\
+ vias given one cut row fewer for wires nearby, $left left"
 }
 
 proc slice_straps {} {
