@@ -129,6 +129,31 @@ targets-ir:
 	  --signoff build/signoff/acl_slice/report.json build/signoff/harrier_acl/report.json \
 	  > $(TARGETS_IR)/sum.log; status=$$?; cat $(TARGETS_IR)/sum.log; exit $$status
 
+# ---------------------------------------------------------------- drop study
+
+# What a change of the top's upper grid would gain, in the open timer's drop analysis set
+# up as sign-off's ir check reads the layout (scripts/drop_study.tcl). One variant a run,
+# named by STUDY, with its STUDY_SCALE, STUDY_WIDEN, STUDY_FILL or STUDY_SPLIT; a run
+# takes about 13 minutes and 7 GB. It is a study: it judges nothing.
+STUDY ?= base
+STUDY_NET ?= VDD
+STUDY_BUILD := $(TARGETS_BUILD)/study
+STUDY_RUN = openroad -exit -no_splash -threads $(THREADS)
+
+.PHONY: drop-study
+
+drop-study:
+	mkdir -p $(STUDY_BUILD)
+	LEF_FILES="$(TARGETS_TOP_LEFS)" DEF_FILE=$(TARGETS_TOP_DEF) \
+	LIB_FILES="$(call kit_libs,SS,$(KIT_VTS)) $(KIT_SRAM_2048X39_LIB) $(TARGETS_SLICE_LIB_SS)" \
+	SDC_FILE=constraints/harrier_acl.func.sdc CONFIG=signoff/harrier_acl.toml \
+	NET=$(STUDY_NET) VOLTS=0.7 STRAP_WIDTH=1.6 RESULT_FILE=$(STUDY_BUILD)/$(STUDY)_$(STUDY_NET).txt \
+	STUDY_SCALE="$(STUDY_SCALE)" STUDY_WIDEN="$(STUDY_WIDEN)" STUDY_FILL=$(STUDY_FILL) STUDY_SPLIT=$(STUDY_SPLIT) \
+	STUDY_EXTRACT=$(STUDY_EXTRACT) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	$(STUDY_RUN) scripts/drop_study.tcl > $(STUDY_BUILD)/$(STUDY)_$(STUDY_NET).log 2>&1; \
+	status=$$?; tail -n 3 $(STUDY_BUILD)/$(STUDY)_$(STUDY_NET).log; \
+	test $$status -eq 0 && cat $(STUDY_BUILD)/$(STUDY)_$(STUDY_NET).txt
+
 # ---------------------------------------------------------------- product rules
 
 # The compliance report: each product rule at each level, and each rule that the build
