@@ -71,6 +71,8 @@ flow_lane() {
   step scan-shift-top make scan-shift-top
   step gate make flow-gate
   step gate-fails make test-flow-gate
+  step slice-feed-points make slice-feed-points-check
+  step slice-feed-points-fails make test-slice-feed-points
 }
 
 signoff_lane &

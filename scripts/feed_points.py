@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Feed points of the top's drop analysis, from the M9 straps of its floorplan DEF."""
+"""Feed points of the top's drop analysis, from the M9 straps of its floorplan DEF; with
+--partition, feed points of a partition's own drop analysis: the places where the top's
+vias land on its supply pins in every copy, from the top's routed DEF."""
 
 import argparse
 import os
@@ -44,9 +46,11 @@ def wire_points(text):
     return points, vias
 
 
-def read_def(path, layer):
-    """Database units, die box and the vertical straps on the layer of each special net."""
+def read_def(path, layer, via_prefix=None):
+    """Database units, die box and the vertical straps on the layer of each special net,
+    and with a via name prefix the places of such vias of each special net."""
     units = None
+    vias_at = defaultdict(list)
     die = None
     straps = defaultdict(list)
     declared = None
@@ -97,6 +101,10 @@ def read_def(path, layer):
                         raise ValueError(f"{where}: cannot parse '{text}' ({error})") from None
                     shape = re.search(r"\+ SHAPE (\S+)", options)
                     stripe = shape is not None and shape.group(1) == "STRIPE"
+                    if via_prefix is not None:
+                        for via in vias:
+                            if via.startswith(via_prefix):
+                                vias_at[net].append(points[-1])
                     if wire_layer == layer and stripe and len(points) == 2 and not vias:
                         (x1, y1), (x2, y2) = points
                         if x1 != x2:
@@ -114,6 +122,8 @@ def read_def(path, layer):
         raise ValueError(f"{path}: no complete SPECIALNETS section")
     if nets != declared:
         raise ValueError(f"{path}: SPECIALNETS declares {declared} nets, {nets} were read")
+    if via_prefix is not None:
+        return units, die, straps, vias_at
     return units, die, straps
 
 
@@ -144,6 +154,61 @@ def feed_points(straps, die, first, pitch, units):
     return sorted(points)
 
 
+def copies_of(path, master):
+    """Origin and orientation of each placed copy of the master in the DEF's COMPONENTS."""
+    copies = {}
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if re.match(r"COMPONENTS \d+ ;", text):
+                inside = True
+            elif text == "END COMPONENTS":
+                break
+            elif inside and re.match(rf"- \S+ {re.escape(master)} ", text):
+                match = re.fullmatch(rf"- (\S+) {re.escape(master)} \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;",
+                                     text)
+                if not match:
+                    raise ValueError(f"{path}: cannot parse the placement '{text}'")
+                copies[match.group(1)] = (int(match.group(2)), int(match.group(3)), match.group(4))
+    if not copies:
+        raise ValueError(f"{path}: no placed {master}")
+    return copies
+
+
+def die_of(path):
+    """Die box of a DEF."""
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line.strip())
+            if match:
+                return tuple(map(int, match.groups()))
+    raise ValueError(f"{path}: no DIEAREA line")
+
+
+def partition_points(vias, nets, copies, size):
+    """The places, in the partition's own frame, where the top's vias of each net land on
+    each copy; the copy with the fewest of them in all, and its places of each net."""
+    width, height = size
+    found = {}
+    for copy, (origin_x, origin_y, orient) in sorted(copies.items()):
+        if orient not in ("N", "FS"):
+            raise ValueError(f"{copy} is turned {orient}, which the feed points do not follow")
+        found[copy] = {}
+        for net in nets:
+            local = set()
+            for x, y in vias.get(net, []):
+                local_x = x - origin_x
+                local_y = y - origin_y if orient == "N" else origin_y + height - y
+                if 0 <= local_x <= width and 0 <= local_y <= height:
+                    local.add((local_x, local_y))
+            if not local:
+                raise ValueError(f"no via of {net} over {copy}")
+            found[copy][net] = sorted(local)
+    fewest = min(found, key=lambda copy: (sum(len(points) for points in found[copy].values()), copy))
+    return fewest, found
+
+
 def microns(value, units, places):
     text = f"{value / units:.6f}".rstrip("0")
     return text + "0" * max(0, places - len(text.split(".")[1]))
@@ -154,7 +219,7 @@ def source_line(net, layer, points, units):
     return f"sources.{net} = [{entries}]"
 
 
-def splice(text, lines):
+def splice(text, lines, mark=MARK):
     """The configuration with the mark and the source lines in place of the old ones."""
     rows = text.splitlines(keepends=True)
     found = []
@@ -169,7 +234,7 @@ def splice(text, lines):
     if start > 0 and rows[start - 1].startswith(MARK_START):
         start -= 1
     ending = "\r\n" if rows[found[-1]].endswith("\r\n") else "\n"
-    new = [MARK + ending] + [line + ending for line in lines.values()]
+    new = [mark + ending] + [line + ending for line in lines.values()]
     return "".join(rows[:start] + new + rows[found[-1] + 1:])
 
 
@@ -182,18 +247,43 @@ def main():
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch in um")
     parser.add_argument("--first", type=float, default=25.0, help="first bump from the die's corner in um")
+    parser.add_argument("--partition", help="MASTER=DEF: feed the partition where the top's vias land")
+    parser.add_argument("--via", help="name prefix of the top's vias onto the partition's pins")
     options = parser.parse_args()
 
     try:
         if not os.path.isfile(options.def_file):
             raise ValueError(f"no DEF {options.def_file}")
-        units, die, straps = read_def(options.def_file, options.layer)
+        lines = {}
+        points = {}
+        mark = MARK
+        if options.partition:
+            master, partition_def = options.partition.split("=", 1)
+            if not options.via:
+                raise ValueError("--partition needs --via")
+            if not os.path.isfile(partition_def):
+                raise ValueError(f"no DEF {partition_def}")
+            units, die, straps, vias = read_def(options.def_file, "M9", options.via)
+            copies = copies_of(options.def_file, master)
+            x1, y1, x2, y2 = die_of(partition_def)
+            try:
+                fewest, found = partition_points(vias, options.nets, copies, (x2 - x1, y2 - y1))
+            except ValueError as error:
+                raise ValueError(f"{options.def_file}: {error}") from None
+            mark = (MARK_START + " (make slice-feed-points) from the top's routed DEF: where the top's"
+                    f" {options.via}* vias land on {fewest}, of {len(copies)} copies the one with the fewest")
+            for copy in sorted(found):
+                print(f"{copy}: " + ", ".join(f"{len(found[copy][net])} {net}" for net in options.nets))
+            for net in options.nets:
+                points[net] = found[fewest][net]
+                lines[net] = source_line(net, options.layer, points[net], units)
+                print(f"{net}: {len(points[net])} feed points, those of {fewest}")
+        else:
+            units, die, straps = read_def(options.def_file, options.layer)
         pitch = round(options.pitch * units)
         first = round(options.first * units)
 
-        lines = {}
-        points = {}
-        for net in options.nets:
+        for net in ([] if options.partition else options.nets):
             if not straps.get(net):
                 raise ValueError(f"{options.def_file}: no {options.layer} straps of {net}")
             merged = spans(straps[net])
@@ -207,7 +297,7 @@ def main():
 
         with open(options.config, newline="") as handle:
             old_text = handle.read()
-        new_text = splice(old_text, lines)
+        new_text = splice(old_text, lines, mark)
 
         # read back as sign-off will, and compare with the present lists
         old_sources = tomllib.loads(old_text).get("power", {}).get("sources", {})
