@@ -253,9 +253,13 @@ the grid itself ends every strap in the bus's span at the slice edges. The route
 then ran some bus wires on those free tracks. The top's ECO therefore lays the straps
 after the last routing, wherever the routed wires leave a strap track free (603
 pieces, 200 mm, run straps2), and the slices take the rest of their current sideways
-under the bus wires that hold strap tracks (runs/top_supply.rst). Laying every strap
-with the grid needs the bus held to its columns over the channel between the slices
-as well, which the first attempt at it did not achieve.
+under the bus wires that hold strap tracks (runs/top_supply.rst). Closing the empty
+strap tracks over the slices before routing, so that the ECO could lay every strap,
+left the router over a hundred thousand violations: over the slices the bus needs the
+strap tracks as well as its columns (runs/top_drop.rst). The M8 and M9 mesh carries
+the larger part of the top's drop, but more M8 over the bus loads its wires (15.9%
+more capacitance at 5.6 um straps), and the bus meets setup by 0.8 ps, so the mesh
+stays as it is until the bus has margin.
 
 The 3% static drop is split into 1.5% for the slice and 1.5% for the top,
 since their drops add. At 0.63 V a 64x256 SRAM draws 2.38 mA and a 2048x39
