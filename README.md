@@ -23,7 +23,7 @@ design, is not.
 | Target (the specification's) | Measured | Met | Run |
 |---|---|---|---|
 | clk 1.4 GHz (714 ps), slice | SIGNOFF PASS: 29 checks pass (setup +14.7 ps, hold +13.0 ps, drc, lvs, gatesim, mutants, ir, record) | met | `make signoff` in the first release run, clean clone of commit 4eb5083 (runs/release_attempt_1.rst) |
-| clk 1.4 GHz (714 ps), top | setup +0.8 ps at SS, hold +0.03 ps at SS, met at every corner and mode; no slew miss; lvs, routing and grid pass; drc fails at 3 strap ends; clock checks (port-register skew, clock slew) passed on the fourth round's layout, not rerun | met | `signoff run --only ir,slack,electrical,routing,lvs,drc,grid`, straps2, commit 7db4232 (runs/top_supply.rst); clocks: top_rH, commit da0aaf0 |
+| clk 1.4 GHz (714 ps), top | setup +0.8 ps at SS, hold +0.03 ps at SS, met at every corner and mode; no slew miss; lvs, routing, grid and drc pass (drc on 1,440 of 7,200 windows); clock checks (port-register skew, clock slew) passed on the fourth round's layout, not rerun | met | `signoff run --only ir,slack,electrical,routing,lvs,drc,grid`, viafix, commit 79f4089 (runs/top_drop.rst); clocks: top_rH, commit da0aaf0 |
 | Flat timing, both levels | SS setup -61.3 ps, hold -40.0 ps; FF hold -25.7 ps, all on port paths | missed | `make targets-flat` on so_end7's layout, commit e9cf384 (runs/top_fifth_round.rst), and on commit 7db4232 (same figures) |
 | Lookup rate 100% | 100% | met | bench run `+test=workload` (tb/README.rst) |
 | Key to result at most 22 cycles | 20 | met | bench run `+test=workload` |
@@ -31,7 +31,7 @@ design, is not.
 | Skew 120 ps over every clk register | 86.6 ps over 38,140 clock pins, flat at SS | met | `make targets-flat` on so_end7's layout, commit e9cf384, and on commit 7db4232 (same figure) |
 | Insertion at most 650 ps | 594.9 ps, flat at SS | met | `make targets-flat` on so_end7's layout, commit e9cf384, and on commit 7db4232 (same figure) |
 | SLVT at most 32% of cells | 15.2% (second round) | met, not rerun | `make targets` (runs/targets_second.rst) |
-| Static IR drop 3% over both levels, 1.5% at each | top 6.37% VDD and 5.30% VSS with the slices' current (straps2); slice 0.71% (slice_full_r4); summing script (`make targets-ir`, the router's analysis) 4.232% VDD, 3.795% VSS | missed | sign-off's ir check (runs/top_supply.rst); `make targets-ir`, commit 7db4232 |
+| Static IR drop 3% over both levels, 1.5% at each | top 6.37% VDD and 5.30% VSS with the slices' current (straps2, viafix); slice 0.73% VDD and 0.71% VSS fed only where the top's vias land on its M6 pins (slice_feeds); summing script (`make targets-ir`, the router's analysis) 4.232% VDD, 3.795% VSS | missed (top) | sign-off's ir check: straps2, commit 7db4232, viafix, commit 79f4089 (runs/top_drop.rst), slice_feeds, commit 528a507; `make targets-ir`, commit 7db4232 |
 | Partitions at 56%, at most 1.2:1 | 56.04%, 394.74 x 337.77 um (133,331 um2), 1.169:1 | met | `make targets-utilization` (runs/slice_outline_56.rst) |
 | Top outline at most 720,000 um2 | 799.52 x 895.86 um, 716,262 um2 | met | top floorplan, third round |
 | Product rules | clock layers, padding, M7 reserve and kit rules clean; clock spacing: slice 4 pairs, top 21 pairs and 4 nets without the rule | missed | `make compliance` on so_end7's layout, commit e9cf384, and on commit 7db4232 (same counts) |
@@ -60,15 +60,21 @@ runs/signoff.csv.
 
 The top's drop analysis had left the slices' current out, and so read 1.72%; it now
 draws each slice's recorded power from the top's grid, and the top reads 6.37% on VDD
-and 5.30% on VSS against 1.5% (17.56% and 16.29% before the straps were laid). The
-top's first DRC verdict (run drc_top1, on the fifth round's layout) failed one rule,
-V7.M7.EN.1, at 170 grid strap ends that the ECO now lengthens; on the committed layout
-the same rule fails at 3 strap ends that a nearby wire kept short (run straps2). Open at
-the top, each listed with its figure in `signoff/pending`: the drop, those 3 DRC markers,
-clock spacing in the product
-rules and flat port timing. Release 1.0 has not been made: its run (`make ci`, then
-`make signoff`) has not yet been run to its end, since the top's DRC alone takes over
-two and a half hours at twelve jobs.
+and 5.30% on VSS against 1.5% (17.56% and 16.29% before the straps were laid). A drop
+study (`make drop-study`, runs/top_drop.rst) finds the M8 and M9 mesh the largest part
+of it and the strap tracks over the slices that the bus wires hold the next; more M8
+would load the bus wires, which meet setup by 0.8 ps, and closing the strap tracks for
+the straps left the router over a hundred thousand violations. The analysis also puts
+each slice's current at the middle of each of its M6 pins: with the same metal cut in
+eight pieces it reads 2.34%, still a miss. The slice's own drop analysis is fed only
+where the top's vias land on its M6 pins and reads 0.73% (run slice_feeds).
+The top's DRC now passes on the windows it ran: the last 3 V7.M7.EN.1 markers of
+run straps2 are gone since the ECO gives the vias at strap ends that a wire keeps short
+one cut row fewer (run viafix, commit 79f4089). Open at the top, each listed with its figure in `signoff/pending`: the drop,
+clock spacing in the product rules and flat port timing.
+Release 1.0 has not been made: its run (`make ci`, then `make signoff`) has not yet
+been run to its end, since the top's DRC alone takes over two and a half hours at
+twelve jobs.
 
 ## Building and testing
 
@@ -106,6 +112,8 @@ four-state run. It is not part of `make ci`; the slice's full sign-off took 97 m
 | `make compliance` | the per-rule product compliance report of both routed levels (`make test-compliance` for its fault runs) |
 | `make handoff` | GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF and SDC of each level, with a manifest, in `build/handoff/` |
 | `make feed-points` | regenerates the drop analysis's feed points from the top's grid (`feed-points-check` fails when they are stale) |
+| `make slice-feed-points` | regenerates the slice's drop analysis feed points, where the top's vias land on its M6 supply pins, from the top's routed DEF (`slice-feed-points-check` fails when they are stale) |
+| `make drop-study STUDY=NAME ...` | a variant of the top's drop analysis (scripts/drop_study.tcl; runs/top_drop.rst); a study, no check |
 | `make bench-resets`, `make bench-ordering`, `make bench-activity` | the reset and ordering tests in the simulator, and the workload's switching activity |
 | `make fourstate` | the four-state run with no unknown control output after reset |
 | `make pictures` | the layout pictures in `doc/images/` |
