@@ -89,10 +89,83 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
+# The port budgets stand against the register of the top nearest the mean clock arrival
+# at the top's own registers, as in the top's sign-off, where the blocks are views and
+# their registers are not seen. Linked flat, the blocks' registers would join that mean
+# and a block register would become the reference. So the constraints are read from a
+# copy in which each at_mean_arrival call gives way to flat_reference, which takes the
+# same mean (midway between early and late, at each corner, over the rising-edge
+# registers, clock gates and macros left out) over the registers outside the blocks.
+proc flat_reference {name} {
+  global copies
+  foreach other [all_clocks] {
+    if {![$other is_virtual]} { set_propagated_clock $other }
+  }
+  set clock [lindex [get_clocks $name] 0]
+  set head "([get_name $clock] ^) r "
+  set found {}
+  set unread 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    set label [get_full_name $pin]
+    if {[lsearch -exact $copies [lindex [split $label /] 0]] >= 0} continue
+    if {[get_property $cell is_macro]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    foreach scene [sta::scenes] {
+      with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+      set at [string first $head $text]
+      if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+        incr unread
+        continue
+      }
+      dict set found $label [$scene name] [expr {($early + $late) / 2}]
+    }
+  }
+  if {$unread} {
+    fail "flat_reference $name: no arrival read at $unread register clock pins of the top"
+  }
+  if {![dict size $found]} {
+    fail "flat_reference $name: no register of the top outside the blocks"
+    return [list -clock $name]
+  }
+  set means {}
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set times [lmap {label corners} $found { dict get $corners $corner }]
+    dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set ranked {}
+  dict for {label corners} $found {
+    set off 0
+    dict for {corner time} $corners {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $off $label]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label
+  note [format "port budgets of %s against %s, %.1f ps from the mean of %d registers of the top (%s)" \
+    $name $label $off [dict size $found] \
+    [join [lmap {corner mean} $means { format "%s %.1f ps" $corner $mean }] ", "]]
+  return [list -clock $name -reference_pin [get_pins $label]]
+}
+
 # Constraints of the top, with the tree built. The block's SRAMs have a typical view
 # only, so they get the derates that the block's own constraints give them.
+set channel [open $::env(SDC_FILE)]
+set text [read $channel]
+close $channel
+set calls [regsub -all {\[at_mean_arrival } $text {[flat_reference } text]
+if {!$calls} {
+  fail "no at_mean_arrival call in $::env(SDC_FILE): the port budgets have no reference to move to the top's registers"
+  finish
+}
+note "$calls port budget references moved to the top's registers"
+set flat_sdc $::env(REPORT_DIR)/flat.sdc
+set channel [open $flat_sdc w]
+puts -nonewline $channel $text
+close $channel
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_sdc $flat_sdc
 set sram [get_lib_cells */fakeram7_64x256]
 set_timing_derate -early -cell_delay 0.90 $sram
 set_timing_derate -late -cell_delay 1.10 $sram

@@ -24,7 +24,7 @@ design, is not.
 |---|---|---|---|
 | clk 1.4 GHz (714 ps), slice | SIGNOFF PASS: 29 checks pass (setup +14.7 ps, hold +13.0 ps, drc, lvs, gatesim, mutants, ir, record) | met | `make signoff` in the first release run, clean clone of commit 4eb5083 (runs/release_attempt_1.rst) |
 | clk 1.4 GHz (714 ps), top | setup +0.8 ps at SS, hold +0.03 ps at SS, met at every corner and mode; no slew miss; lvs, routing, grid and drc pass (drc on 1,440 of 7,200 windows); clock checks (port-register skew, clock slew) passed on the fourth round's layout, not rerun | met | `signoff run --only ir,slack,electrical,routing,lvs,drc,grid`, viafix, commit 79f4089 (runs/top_drop.rst); clocks: top_rH, commit da0aaf0 |
-| Flat timing, both levels | SS setup -61.3 ps, hold -40.0 ps; FF hold -25.7 ps, all on port paths | missed | `make targets-flat` on so_end7's layout, commit e9cf384 (runs/top_fifth_round.rst), and on commit 7db4232 (same figures) |
+| Flat timing, both levels | SS setup -4.2 ps on 12 bus inputs, SS hold -1.1 ps on one; FF met (setup +101.5 ps, hold +4.6 ps); port budgets against the top's own registers as in its sign-off (with the reference among the slices' registers the check read -61.3 ps and -40.0 ps) | missed | `make targets-flat` on the build of commit 852f776 (runs/flat_timing.rst) |
 | Lookup rate 100% | 100% | met | bench run `+test=workload` (tb/README.rst) |
 | Key to result at most 22 cycles | 20 | met | bench run `+test=workload` |
 | No router violations | slice 0, top 0 | met | `make route-slice`, `make route-top` (the ECO with the straps), commit 7db4232 |
@@ -71,7 +71,9 @@ where the top's vias land on its M6 pins and reads 0.73% (run slice_feeds).
 The top's DRC now passes on the windows it ran: the last 3 V7.M7.EN.1 markers of
 run straps2 are gone since the ECO gives the vias at strap ends that a wire keeps short
 one cut row fewer (run viafix, commit 79f4089). Open at the top, each listed with its figure in `signoff/pending`: the drop,
-clock spacing in the product rules and flat port timing.
+clock spacing in the product rules and flat timing on the south rank's bus inputs
+(-4.2 ps setup, -1.1 ps hold at SS, now that the flat check holds the port budgets
+against the top's own registers as the top's sign-off does; runs/flat_timing.rst).
 Release 1.0 has not been made: its run (`make ci`, then `make signoff`) has not yet
 been run to its end, since the top's DRC alone takes over two and a half hours at
 twelve jobs.
