@@ -286,10 +286,13 @@ Netlist (``LEVEL.v``)
   decaps). In the top, the slices and SRAMs are instances of their own masters.
 
 LEF abstract (``LEVEL.lef``)
-  Written from the routed database at SS, with every layer that the level uses blocked
-  over the whole outline (``write_abstract_lef -bloat_occupied_layers``) and the pins on
-  their routed shapes. The slice's is the one that the top was built with. The top's
-  router read a copy of it whose obstructions leave the pins free.
+  Written from the routed database at SS, with the pins on their routed shapes. The
+  top's blocks every layer that it uses over the whole outline
+  (``write_abstract_lef -bloat_occupied_layers``). The slice's shows its real M5 shapes
+  within 5 um of its north edge, where its pins are, so that the level above reaches
+  them; it closes M5 elsewhere and M1 to M4 and M6 everywhere, and cuts the supply pins
+  out of the obstructions with 0.08 um of clearance. It is the one slice abstract that
+  the top's router, the top's sign-off and this hand-off read.
 
 Liberty (``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``)
   One timing model a corner, each written in a session of its own with only that
