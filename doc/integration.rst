@@ -356,16 +356,18 @@ from an SDC without driving cells, since their delay would be counted into
 every arc. The views are written with propagated clocks, so their arcs carry
 the insertion from the clock port to the port registers.
 
-Not provided yet
-----------------
+Open items
+----------
 
-No level has been routed at the planned outlines, and no hand-off folder has
-been written, so none of the views above exists yet. The exact pin positions,
-chain lengths and drop figures come with the rebuilt routed databases. The
-30 ps clock offset is a proposal until the chip's clock unit confirms it, and
-no run has yet timed the crossings with it (the runs on record added 20 ps).
-The top's abstract is at present written with every layer it uses covered
-whole, which hides the reserved M7 tracks from the chip, so the hand-off
-abstract must still be made to leave them open. The RTL is frozen
-(HARRIER-ACL plan, RTL freeze), but the block is not signed off, and its open
-items are listed with their figures in ``signoff/pending``.
+Both levels are routed at the planned outlines and ``make handoff`` writes every
+view above from their routed databases (the release 1.0 run, in the README, names
+the commit and the runs). The SRAM cells are empty in both GDS files, because the
+kit has no layout for them; the chip team merges the memory's own GDS. The 30 ps
+clock offset is a proposal until the chip's clock unit confirms it; the functional
+constraints time the crossings with it. The top's abstract is written with every
+layer it uses covered whole, which hides the reserved M7 tracks from the chip: the
+tracks are kept free in the layout (the product rule report checks them), but the
+hand-off abstract does not yet leave them open, and a chip router reading it will
+not use them. The RTL is frozen (HARRIER-ACL plan, RTL freeze), but the block is not
+signed off, and its open items are listed with their figures in
+``signoff/pending``.
