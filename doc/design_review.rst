@@ -23,7 +23,8 @@ simulator    ``make -k bench-resets bench-ordering`` and           30 of 30 runs
              three random start states
 ===========  ====================================================  ==================
 
-Layout results come from the run records, cited by title and section. A
+Layout results come from the run records, cited by title and section; the release 1.0
+run is the last run of both levels, on the routed layouts of release 1.0. A
 finding whose run shows a miss is marked fail, and one with no run is marked
 open.
 
@@ -86,8 +87,9 @@ open.
        track, 1,088 groups. The router ignores the width table, so sign-off DRC
        is the check for a wide M7 wire.
      - product-rule report, DRC of the routed top
-     - open. Project targets: second run on the routed levels: reserved M7
-       tracks 0 of 3,237 used (pass). No DRC deck has run on the routed top
+     - pass. Release 1.0 run, section The project's own checks: reserved M7
+       tracks 3,123 of 12,493, none holding a wire, pin or full-length
+       blockage; section The top: DRC passes on the deck's 1,440 windows
    * - R6
      - The bus output path (flop 111, BUFx12f 60, wire 113, strip buffer
        70 ps) comes to 354 ps in RVT, 372 ps with OCV, against the 300 ps left
@@ -96,8 +98,8 @@ open.
      - SLVT flops and buffers on both bus paths, a slice as flat as 1.2:1
        allows, and the whole path budgeted.
      - ``pkt_wr_out`` port slack at SS
-     - fail. First full sign-off run of the top (section Second full run):
-       output setup -103.6 ps at ``pkt_wr_out[806]``
+     - pass. Release 1.0 run, section The top: output setup at SS +47.5 ps, worst at
+       ``pkt_wr_out[240]``
    * - R7
      - The farthest slice clock pin needs about 300 ps of RVT buffers against
        the 250 ps planned for it.
@@ -132,9 +134,9 @@ open.
      - The 4-way merge from all six pairwise compares at edge 15, and the chain
        accumulation alone at edge 16.
      - placed timing of the top
-     - open. No run reports the merge paths apart, and the top misses setup at
-       SS by 145.9 ps on the packet bus (First full sign-off run of the top,
-       section Second full run)
+     - pass. Release 1.0 run, section The top: setup met on every path of the top at every
+       corner and mode (worst +0.8 ps at SS, on a bus input), the merge paths
+       among them; no run reports them apart
    * - R11
      - The placed count is well above the synthesized one (hold buffers on
        about 1,370 SRAM inputs a slice, 8 to 24% growth), and the slice was
@@ -172,8 +174,8 @@ open.
      - reset_both, xprop, reset_clk_start, scan shift simulation, gate-level
        runs from all ones
      - pass (bench, simulator). Scan shift simulation (section Results): every
-       chain passes. First full sign-off run of the top (section Second full
-       run): gate-level runs 24 of 24
+       chain passes; the release 1.0 run scanned 16 chains of the slice and 72
+       of the top. Release 1.0 run, section The top: gate-level runs 24 of 24
    * - R15
      - ``aresetn`` alone while the engine is busy (about 48 ``clk`` cycles for
        an access, 2,048 for init) lets software stage data or start a command
@@ -209,8 +211,9 @@ open.
        integration notes (offset) and in HARRIER-ACL plan (arrangement, and no
        reset on the bus ranks).
      - reset_both, ecc, floorplan outline report
-     - pass (bench, simulator, top floorplan outline). The port offset is a
-       constraint and has no run
+     - pass (bench, simulator, top floorplan outline). The port offset of 30 ps
+       is in the functional constraints, and the crossings meet it in the
+       Release 1.0 run, section The top
    * - R19
      - Software can restage the data registers while a command waits up to 32
        cycles for its slot, so the table gets the new word 0 with the old
@@ -249,9 +252,8 @@ open.
        cannot be floorplanned. If the count calls for more, the planned size
        is corrected in the documents with this reason.
      - bus slew at SS on the routed top
-     - fail. First full sign-off run of the top (section Second full run): 553
-       slew misses at SS, mostly on packet-bus wires (``bus_out_buffer_806/A``
-       0.653 ns against 0.32)
+     - pass. Release 1.0 run, section The top: no slew miss at any corner (worst at SS
+       ``rebuffer1759/A`` 0.314 ns against 0.32)
    * - R23
      - SEC-DED correction of the index word (about 390 ps) with the wire to the
        centre and the queue write does not fit one cycle.
@@ -259,15 +261,15 @@ open.
      - Raw word at edge 4, corrected word at edge 5, dispatch or queue write at
        edge 6, so the latency is 20 of 22.
      - placed timing of the top
-     - open, as for R10
+     - pass, as for R10
    * - R24
      - On the bus input side SDFHx1 setup is about 85 ps at the far-end slew,
        which leaves about 9 ps in RVT after the clock derate.
      - minor
      - SLVT port buffers and capture flops on the input side as well.
      - ``pkt_wr_in`` port slack at SS
-     - fail. First full sign-off run of the top (section Second full run): setup
-       -145.9 ps at ``pkt_wr_in[62]``
+     - pass. Release 1.0 run, section The top: input setup at SS +0.8 ps at ``pkt_wr_in[913]``,
+       hold +0.03 ps at ``pkt_wr_in[5]``
    * - R25
      - A 24 um channel would carry about 926 vertical wires (write data, key,
        a 256-bit read-back and controls) beside the SRAM pin escapes.
@@ -309,9 +311,10 @@ open.
        slice has M7 straps of both supplies over its whole width. The slice's
        drop analysis is fed only where the top has straps.
      - grid and drop checks of the top's sign-off, summed drop script
-     - fail. First full sign-off run of the top (section Second full run): grid
-       passes, drop 22.6% on VDD. Project targets: second run on the routed
-       levels: summed drop 101.8%, not yet a measurement
+     - fail. Release 1.0 run, section The top: grid passes, drop 6.37% on VDD and
+       5.30% on VSS against 1.5%; section The project's own checks: summed drop
+       4.232% on VDD and 3.795% on VSS against 3%; the slice's own drop, fed
+       where the top's vias land, 0.73% (section The slice)
    * - N4
      - A command that outlives an AXI reset completes after both response
        halves have cleared, flips the ``clk`` half and so answers a request
