@@ -107,8 +107,8 @@ open.
      - LVT clock buffers at both levels, 280 ps to the slice pin and 280 ps
        inside including clock gates, 560 ps of 650.
      - flat insertion and skew script
-     - pass. Project targets: second run on the routed levels: insertion 645.5
-       ps, skew 92.1 ps
+     - pass. Release 1.0 run, section The project's own checks: flat insertion
+       594.9 ps, skew 86.6 ps over 38,140 clock pins at SS
    * - R8
      - In the slice's edge-10 cycle the match register, the 395 um wire to the
        band, a first select and a full 2-way node take 798 ps (838 ps with
@@ -145,8 +145,8 @@ open.
      - ``ENTRIES`` is set from the placed count after the first placement, and
        the slice is sized for 56% after growth (about 139,000 um2).
      - utilization script
-     - pass. Project targets: second run on the routed levels: 52.63% against
-       56%
+     - pass. Release 1.0 run, section The project's own checks: the slice at
+       56.08% (design point 56%, 55.5% to 56.5%)
    * - R12
      - The die height does not add up, since 15 + 350 + 190 + 350 + 15 is
        920 um, not 910.
