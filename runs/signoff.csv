@@ -36,4 +36,5 @@ harrier_acl,period_ns,0.714
 harrier_acl,power_mw,1083.74
 harrier_acl,setup_slack_ns,0.000837
 harrier_acl,synth_cells,34946
+harrier_acl,timed_endpoints,54598
 harrier_acl,wire_length_um,2.4054e+06
