@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 60,000 cells at 40 entries; ceiling at twice that
-cells = 120000
+# planned 60,000 cells at 40 entries
+cells = 60000
 
 # 3% static drop per rail, shared 1.5% slice and 1.5% top
 [limits]

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 30,000 cells of the top's own logic; ceiling at twice that
-cells = 60000
+# planned 30,000 cells of the top's own logic
+cells = 30000
 
 # 3% static drop per rail, shared 1.5% slice and 1.5% top
 [limits]
