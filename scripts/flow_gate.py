@@ -1,30 +1,57 @@
 #!/usr/bin/env python3
-"""Fails on negative slack or router violations of a level that signoff/pending does not list.
+"""Fails on negative slack or router violations of a level beyond what signoff/pending lists.
 
 Negative slack is listed by the level's sign-off row (LEVEL:slack) or, where sign-off
 meets timing but the flow's own report on the router's extraction does not, by a row
-flow_slack_LEVEL, which sign-off takes as a project item."""
+flow_slack_LEVEL, which sign-off takes as a project item. Router violations are listed
+by a row LEVEL:routing. A row waives no whole check: it holds its figures, and a report
+worse than them fails.
+
+  slack rows    "floor CORNER setup|hold VALUE ps", once for each corner and check that
+                the row lists; a negative slack of a corner and check that the row gives
+                no floor for fails, and so does one below its floor
+  routing rows  "ceiling N router violations"; more violations than N fail
+"""
 import argparse
 import pathlib
 import re
 import sys
 
+FLOOR = re.compile(r"\bfloor (\S+) (setup|hold) (-?\d+(?:\.\d+)?) ps\b")
+CEILING = re.compile(r"\bceiling (\d+) router violations\b")
 
-def pending_keys(path):
-    keys = []
+
+def pending_rows(path):
+    """Key and reason of every row."""
+    rows = []
     for line in pathlib.Path(path).read_text().splitlines():
         line = line.strip()
         if line and not line.startswith("#"):
-            keys.append(line.split()[0])
-    return keys
+            key, _, reason = line.partition(" ")
+            rows.append((key, reason.strip()))
+    return rows
 
 
-def listed(keys, level, check):
-    for key in keys:
+def level_rows(rows, level, check):
+    """Rows LEVEL:check (or *:check), with flow_slack_LEVEL among the slack rows."""
+    found = []
+    for key, reason in rows:
         parts = key.split(":")
         if len(parts) >= 2 and parts[0] in (level, "*") and parts[1] == check:
-            return True
-    return False
+            found.append((key, reason))
+        elif check == "slack" and key == f"flow_slack_{level}":
+            found.append((key, reason))
+    return found
+
+
+def floors(rows):
+    """The lowest slack each row allows: {(corner, 'setup'|'hold'): value}; -inf is never given."""
+    result = {}
+    for _, reason in rows:
+        for corner, check, value in FLOOR.findall(reason):
+            key = (corner, check)
+            result[key] = min(result.get(key, float(value)), float(value))
+    return result
 
 
 def stage_slacks(text):
@@ -42,7 +69,7 @@ def main():
     parser.add_argument("--level", action="append", nargs=3, metavar=("NAME", "TIMING", "ROUTE_LOG"),
                         help="level name, placed timing report or stage report log, router log or -")
     args = parser.parse_args()
-    keys = pending_keys(args.pending) if pathlib.Path(args.pending).exists() else []
+    rows = pending_rows(args.pending) if pathlib.Path(args.pending).exists() else []
     failures = []
 
     for name, timing, route_log in args.level:
@@ -59,18 +86,39 @@ def main():
                 failures.append(f"{name}: no slack figures in {timing}")
                 continue
             slacks["slow"] = ("place", float(setup.group(1)), float(hold.group(1)))
+        slack_rows = level_rows(rows, name, "slack")
+        floor = floors(slack_rows)
+        if slack_rows and not floor:
+            failures.append(f"{name}: {', '.join(key for key, _ in slack_rows)} in {args.pending} "
+                            "gives no floor figure")
         for corner, (stage, setup, hold) in sorted(slacks.items()):
             print(f"{name} {stage} {corner}: setup {setup:+.1f} ps, hold {hold:+.1f} ps")
-            if (setup < 0 or hold < 0) and not listed(keys, name, "slack") and f"flow_slack_{name}" not in keys:
-                failures.append(f"{name}: negative slack at {stage} ({corner}) not listed in {args.pending}")
+            for check, value in (("setup", setup), ("hold", hold)):
+                if value >= 0:
+                    continue
+                listed = floor.get((corner, check))
+                if listed is None:
+                    failures.append(f"{name}: {check} {value:+.1f} ps at {stage} ({corner}) "
+                                    f"not listed in {args.pending}")
+                elif value < listed:
+                    failures.append(f"{name}: {check} {value:+.1f} ps at {stage} ({corner}) "
+                                    f"worse than the listed floor {listed:+.1f} ps")
+                else:
+                    print(f"{name} {corner} {check}: within the listed floor {listed:+.1f} ps")
         if route_log != "-":
             counts = re.findall(r"Number of violations = (\d+)", pathlib.Path(route_log).read_text())
             if not counts:
                 failures.append(f"{name}: no router violation count in {route_log}")
             else:
-                print(f"{name} router violations: {counts[-1]}")
-                if int(counts[-1]) and not listed(keys, name, "routing"):
-                    failures.append(f"{name}: {counts[-1]} router violations not listed in {args.pending}")
+                count = int(counts[-1])
+                print(f"{name} router violations: {count}")
+                ceilings = [int(value) for _, reason in level_rows(rows, name, "routing")
+                            for value in CEILING.findall(reason)]
+                if count and not ceilings:
+                    failures.append(f"{name}: {count} router violations not listed in {args.pending}")
+                elif count and count > min(ceilings):
+                    failures.append(f"{name}: {count} router violations, more than the listed "
+                                    f"ceiling {min(ceilings)}")
 
     for failure in failures:
         print("FAIL", failure)

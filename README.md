@@ -119,7 +119,7 @@ the flow at full size through detailed routing, GDS and views at both levels,
 the early sign-off checks on each placed level, the layout target checks, the
 equivalence of each routed netlist with the RTL, the scan shift runs through
 every chain of the routed netlists and the flow gate (negative slack or router
-violations that `signoff/pending` does not list), and ends with a count of
+violations beyond the figures that a row of `signoff/pending` lists), and ends with a count of
 passed and failed steps, the reset and ordering bench tests, the feed-point
 check and the fault runs of the utilization and feed-point checks included.
 
