@@ -32,13 +32,16 @@ if {![info exists ::env(NO_DRIVING_CELL)]} {
 set_load 2.0 [all_outputs]
 
 # derates
-# 5% on cells and wires everywhere, 10% on the SRAMs, whose views are typical only
+# 5% on cells and wires everywhere. The SRAMs have a typical view only, so their delays get
+# 10% both ways and their setup and hold checks are both made 10% longer.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_2048x39]
 
 # port budgets against the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
@@ -102,8 +105,11 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # resets
 # rst_n and aresetn are asynchronous to both clocks. Each reaches only the first stages of
-# its two synchronizers, one in each clock domain. The bound keeps both wires within half a
-# clk cycle, so that both domains see a change of the pin within the same clk cycle or the
-# next, which the minimum reset lengths count on. Hold means nothing on them.
+# its two synchronizers, one in each clock domain, and aresetn also the front end's BVALID
+# and RVALID registers, which it clears at the first aclk edge at which it is low. The bound
+# keeps every such wire within half a clk cycle, so that both domains see a change of the
+# pin within the same clk cycle or the next, which the minimum reset lengths count on, and
+# the valids fall at the first aclk edge that comes at least half a clk cycle after the
+# pin. Hold means nothing on them: the valids are 0 on either side of the release.
 set_max_delay 357 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]

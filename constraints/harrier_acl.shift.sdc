@@ -23,12 +23,15 @@ set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2.0 [all_outputs]
 
 # derates
+# as in the functional mode, the SRAMs' typical view with 10% on delays and checks
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_2048x39]
 
 # port delays, 40% of the shift period outside
 source /opt/signoff/sdc.tcl
@@ -73,7 +76,8 @@ set_output_delay {*}$aclk_outside -max 2000 $axi_outputs
 set_output_delay {*}$aclk_outside -min 0 $axi_outputs
 
 # resets
-# rst_n and aresetn are asynchronous and reach only their two-flop synchronizers and the
-# ready gates. The bound is the functional mode's, and hold is meaningless on them.
+# rst_n and aresetn are asynchronous and reach only their two-flop synchronizers, the
+# ready gates and, for aresetn, the front end's BVALID and RVALID registers. The bound is
+# the functional mode's, and hold is meaningless on them.
 set_max_delay 357 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]

@@ -7,6 +7,7 @@
 // offset can't matter.
 module acl_axi_front (
   input  logic        aclk,
+  input  logic        aresetn,
   input  logic        clk_reset_aclk,
   input  logic        areset_aclk,
   input  logic        front_rst,
@@ -52,6 +53,8 @@ module acl_axi_front (
   logic        aw_held;
   logic        w_held;
   logic        ar_held;
+  logic        write_refused;
+  logic        read_refused;
   logic [13:0] aw_addr;
   logic [13:0] ar_addr;
   logic [31:0] w_data;
@@ -107,8 +110,8 @@ module acl_axi_front (
 
     accept_open = open_sync & !clk_reset_aclk & !areset_aclk & !front_rst;
     pending = forwarded | bvalid | rvalid;
-    write_go = accept_open & !pending & aw_held & w_held;
-    read_go = accept_open & !pending & ar_held & !aw_held & !w_held;
+    write_go = accept_open & !pending & aw_held & w_held & !write_refused;
+    read_go = accept_open & !pending & ar_held & !aw_held & !w_held & !read_refused;
 
     toggle_clear = clk_reset_aclk | front_rst;
     answer = forwarded & (response_sync ^ response_seen) & !clk_reset_aclk;
@@ -117,8 +120,9 @@ module acl_axi_front (
 
     // A request held but not yet sent when the clk side goes into reset is
     // answered with SLVERR as well, so that it can't act on the cleared registers.
-    drop_write = clk_reset_aclk & !pending & aw_held & w_held;
-    drop_read = clk_reset_aclk & !pending & ar_held & !aw_held & !w_held;
+    // It may wait behind a response until after the reset, so it is marked.
+    drop_write = (clk_reset_aclk | write_refused) & !pending & aw_held & w_held;
+    drop_read = (clk_reset_aclk | read_refused) & !pending & ar_held & !aw_held & !w_held;
     write_answer = (finish & request_write) | drop_write;
     read_answer = (finish & !request_write) | drop_read;
     status_read = !request_write & (request_addr == STATUS_WORD);
@@ -139,6 +143,8 @@ module acl_axi_front (
       aw_held <= 1'b0;
       w_held <= 1'b0;
       ar_held <= 1'b0;
+      write_refused <= 1'b0;
+      read_refused <= 1'b0;
       aw_addr <= '0;
       ar_addr <= '0;
       w_data <= '0;
@@ -149,6 +155,10 @@ module acl_axi_front (
       aw_held <= aw_held_next;
       w_held <= w_held_next;
       ar_held <= ar_held_next;
+
+      // a write is marked only once both its parts are held
+      write_refused <= aw_held_next & w_held_next & (write_refused | clk_reset_aclk);
+      read_refused <= ar_held_next & (read_refused | clk_reset_aclk);
 
       if (aw_take) begin
         aw_addr <= awaddr[15:2];
@@ -209,32 +219,46 @@ module acl_axi_front (
     end
   end
 
-  // write and read responses
+  // response valids
+  // The aresetn pin clears them at the first aclk edge at which it is low, because AXI
+  // wants them low during reset and front_rst follows three edges later.
   always_ff @(posedge aclk) begin
-    if (front_rst) begin
+    if (front_rst | !aresetn) begin
       bvalid <= 1'b0;
       rvalid <= 1'b0;
-      bresp_error <= 1'b0;
-      rresp_error <= 1'b0;
-      rdata <= '0;
     end else begin
       if (write_answer) begin
         bvalid <= 1'b1;
-        bresp_error <= !answer | response_error;
       end else if (bready) begin
         bvalid <= 1'b0;
       end
 
       if (read_answer) begin
         rvalid <= 1'b1;
+      end else if (rready) begin
+        rvalid <= 1'b0;
+      end
+    end
+  end
+
+  // response codes and read data
+  always_ff @(posedge aclk) begin
+    if (front_rst) begin
+      bresp_error <= 1'b0;
+      rresp_error <= 1'b0;
+      rdata <= '0;
+    end else begin
+      if (write_answer) begin
+        bresp_error <= !answer | response_error;
+      end
+
+      if (read_answer) begin
         rresp_error <= !answer | response_error;
         if (!answer) begin
           rdata <= '0;
         end else begin
           rdata <= response_data | (32'(status_read & clk_reset_flag) << CLK_RESET_BIT);
         end
-      end else if (rready) begin
-        rvalid <= 1'b0;
       end
     end
   end

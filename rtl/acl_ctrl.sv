@@ -143,6 +143,7 @@ module acl_ctrl
 
   acl_axi_front u_front (
     .aclk            (aclk),
+    .aresetn         (aresetn),
     .clk_reset_aclk  (clk_reset_aclk),
     .areset_aclk     (areset_aclk),
     .front_rst       (front_rst),

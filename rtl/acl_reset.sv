@@ -1,6 +1,7 @@
 // Reset synchronizers and reset pipelines of both clock domains.
-// Each reset pin is synchronized into both domains by a two-flop acl_sync and
-// reaches nothing else. The clk copy of rst_n holds hdr_ready at once and then
+// Each reset pin is synchronized into both domains by a two-flop acl_sync, and
+// aresetn also clears the AXI response valids directly (acl_axi_front). The clk
+// copy of rst_n holds hdr_ready at once and then
 // clears the clk logic two stages later and the slices one stage after that, and
 // the aclk copy of aresetn drops the AXI readies one stage before the front end
 // is cleared.
