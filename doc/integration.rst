@@ -85,8 +85,9 @@ Reset          Clock   Active  Minimum length, both clocks running     Synchroni
 =============  ======  ======  ======================================  =====================
 
 The chip may assert and release either reset at any time with respect to
-either clock. Each reset pin reaches only two-flop synchronizers, one in each
-domain, which synchronize its assertion as well as its release. Pipelined
+either clock. Each reset pin reaches two-flop synchronizers, one in each
+domain, which synchronize its assertion as well as its release, and
+``aresetn`` also reaches the ``BVALID`` and ``RVALID`` registers. Pipelined
 synchronous resets then reach the spine and the slices, so both clocks must
 run during a reset for the logic to clear. At power-up the chip holds both
 resets for at least these lengths with both clocks running.
@@ -101,6 +102,9 @@ so a master and the block always agree on whether a transfer took place.
 ``hdr_ready``          0 from the third ``clk`` edge,    unchanged, lookups go on
                        and after release 0 until
                        software sets ``CTRL.ENABLE``
+Response valids        unchanged                         ``BVALID`` and ``RVALID`` 0 from
+                                                         the first ``aclk`` edge while
+                                                         ``aresetn`` is low
 AXI readies            0 from the third ``aclk`` edge    0 from the third ``aclk`` edge
                        until the ``clk`` domain is out   until ``aresetn`` is seen
                        of reset                          released in both domains and
@@ -110,16 +114,14 @@ Cleared                lookup pipeline, issue queue,     AXI front end, from the
                        configuration and registers,
                        from the fifth ``clk`` edge, and
                        the slices one edge later
-AXI request in flight  answered once with SLVERR, and    completes if the ``clk`` side
-                       a table word it addressed may     had taken it, with no response,
-                       hold the old or the new value     and is dropped otherwise
+AXI request in flight  answered once with SLVERR, see    completes if the ``clk`` side
+                       HARRIER-ACL interface, section    had taken it, with no response,
+                       ``rst_n`` alone                   and is dropped otherwise
 ``STATUS.CLK_RESET``   set                               cleared
 =====================  ================================  ================================
 
-Results of keys accepted before ``rst_n`` may still appear until the fifth
-edge and are correct. No table is cleared by a reset, and the bus ranks have
-no reset, so ``pkt_wr_out`` keeps following ``pkt_wr_in`` through either
-reset. The full
+No table is cleared by a reset, and the bus ranks have no reset, so
+``pkt_wr_out`` keeps following ``pkt_wr_in`` through either reset. The full
 outcome of each case, both resets together and the first cycle after a reset
 are given in HARRIER-ACL interface, section Clocks and resets.
 
@@ -136,9 +138,11 @@ which covers both with margin.
 
 That derivation assumes both domains see a change of the pin within the same
 ``clk`` cycle or the next. The SDC of both modes therefore bounds the wire
-from each reset port to the first stages of its two synchronizers with
-``set_max_delay 357`` (half a ``clk`` period, clock latency ignored) and does
-not check hold on it.
+from each reset port to the first stages of its two synchronizers, and from
+``aresetn`` to the ``BVALID`` and ``RVALID`` registers, with ``set_max_delay
+357`` (half a ``clk`` period, clock latency ignored) and does not check hold
+on it. The valids therefore fall at the first ``aclk`` edge that comes at least
+half a ``clk`` cycle after ``aresetn`` falls.
 
 Pins
 ----

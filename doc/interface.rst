@@ -162,8 +162,9 @@ A key accepted at edge 0 (``hdr_valid`` and ``hdr_ready`` sampled high)
 is in the result register from edge 19, so ``res_valid`` is first sampled high
 at edge 20, when the key has no chain and meets no chained key ahead of it.
 The latency is 20 cycles against the specification's limit of 22. A chained
-key with max(c) = m takes 20 + m. A table access or a configuration change never
-adds to the latency of a key, because it takes an empty slot of its own.
+key with max(c) = m takes 20 + m. A table access or a configuration change takes
+an empty slot of its own, so it adds no latency unless keys are queued behind
+chained keys.
 
 Without chains, table traffic or configuration writes, ``hdr_ready`` stays 1
 and the block takes a key at every edge. ``hdr_ready`` is 0 in the cycles
@@ -179,8 +180,11 @@ below, and 1 otherwise:
 * the ``clk`` domain is in reset (see resets).
 
 A lookup with chains takes 1 + max(c) slots, so the keys behind it wait in
-the issue queue. Their latency grows by the extra slots of the chained keys
-ahead of them that are still queued.
+the issue queue. The latency of queued keys grows by the extra slots of the
+chained keys ahead of them and by one for each access slot queued ahead of
+them. For example, with keys backed up behind keys of max(c) = 3, a key of
+max(c) = m whose result would follow the previous result (at R) at R + 1 + m
+comes out at R + 2 + m when an index read's slot is queued between the two.
 
 Table access
 ------------
@@ -247,7 +251,10 @@ Ordering against lookups
 
 Every table access rides an empty slot of the lookup pipeline (a bubble).
 The engine waits up to 32 cycles for a slot in which no key was accepted and
-then forces one by holding ``hdr_ready`` low for one cycle. The access does
+then forces one by holding ``hdr_ready`` low for one cycle. With a key offered
+at every edge, ``hdr_ready`` is 0 at exactly the 40th ``clk`` edge after the
+AXI handshake that completes the request, and each further quarter of a slice
+read forces its bubble 33 ``clk`` edges after the previous one. The access does
 its index part at the index stage, passes the issue queue in order with the
 keys, does its slice part at dispatch and its action part at the action
 stage. So a key accepted before the command's slot sees the old word of every
@@ -347,7 +354,9 @@ Bit     Name          Meaning
 All registers but ``STATUS.CLK_RESET`` are in the ``clk`` domain and are
 cleared by ``rst_n``. ``CLK_RESET`` is kept in the ``aclk`` domain: it is set
 while ``rst_n`` is seen asserted there, and cleared by ``aresetn`` (unless
-``rst_n`` is seen asserted at the same time) and by writing 1.
+``rst_n`` is seen asserted at the same time) and by writing 1. After both
+resets it reads 1 exactly when ``rst_n`` ended last, unless the two ended
+less than two ``aclk`` cycles apart, when it may read either value.
 
 Clocks and resets
 -----------------
@@ -384,8 +393,9 @@ Reset        Minimum length                        Derived from
 ``hdr_ready`` is 0 from the third ``clk`` edge after ``rst_n`` falls. The
 lookup pipeline, issue queue, table access engine, configuration and
 registers are cleared from the fifth edge on. Keys can still be accepted at
-the first three edges. Results of keys accepted earlier may still appear until
-the fifth edge and are correct, and the others are dropped. An init that
+the first three edges. Results of keys accepted earlier may still be
+sampled at the first five ``clk`` edges after ``rst_n`` falls and are correct,
+and the others are dropped. An init that
 ``rst_n`` stops leaves the tables partly cleared, so software must run init
 again.
 The bus ranks have no reset, so ``pkt_wr_out`` keeps following ``pkt_wr_in``.
@@ -395,15 +405,27 @@ After ``rst_n`` rises, ``hdr_ready`` stays 0 until software sets
 The AXI front end is not reset. Its readies are 0 while the ``clk`` domain is
 in reset, as seen through its synchronizer in the ``aclk`` domain, and rise
 again once the ``clk`` domain is out of reset. A request that the front end
-had taken and not yet answered is answered once, with SLVERR, and a table
-word that it addressed may hold the old or the new value. ``STATUS.CLK_RESET``
-is set.
+takes up to the third ``aclk`` edge after ``rst_n`` falls, and has not answered
+by that edge, is answered once with SLVERR (read data 0) when its turn comes,
+even after the reset. A table word that it addressed may hold the old or the
+new value. An answer given by the third edge is the normal one. A write whose
+address or data alone the front end held when its readies fell is completed
+once they rise and carried out normally. ``STATUS.CLK_RESET`` is set.
+
+``rst_n`` also clears the ``DATA`` registers, so a word staged before it and
+committed after it is written as zero and answered OKAY. Software that finds
+``STATUS.CLK_RESET`` set must restore the configuration and repeat every
+table write made since it last cleared the bit.
 
 ``aresetn`` alone
 ~~~~~~~~~~~~~~~~~
 
-The AXI readies are 0 from the third ``aclk`` edge after ``aresetn`` falls,
-and the front end is cleared from the fourth. Lookups go on. A table access
+``BVALID`` and ``RVALID`` are 0 from the first ``aclk`` edge after ``aresetn``
+falls and stay 0 while it is low, as AXI asks of a slave in reset, so a
+response that waits for its ready is withdrawn and none is raised. The pin
+must fall at least half a ``clk`` cycle before that edge, or else they fall
+at the next. The AXI readies are 0 from the third ``aclk`` edge, and the
+front end is cleared from the fourth. Lookups go on. A table access
 or configuration change that the ``clk`` side had already taken completes,
 but no response is given for it. The AXI readies stay 0 until ``aresetn`` has
 been seen released in both domains and the table access engine is idle. A
@@ -420,8 +442,8 @@ Both resets
 Everything above happens, and the AXI readies rise once both domains are out
 of reset and the engine is idle. A reset never leaves a response without a
 request, or a request that is answered twice: every request taken by the
-front end gets exactly one response unless ``aresetn`` clears the front end
-first.
+front end gets exactly one response unless ``aresetn`` falls before that
+response is taken.
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -479,8 +501,8 @@ or ``ECC_LAST``                                     event is lost
 ``rst_n`` setting ``CLK_RESET`` and a write of 1    cannot meet, because the readies are 0
 clearing it                                         while the ``clk`` domain is in reset
 ``aresetn`` and a register write in flight          takes effect or not, no response either way
-``rst_n`` and a request in flight                   answered once with SLVERR, a table word may
-                                                    be old or new
+``rst_n`` and a request in flight                   answered once with SLVERR, see ``rst_n``
+                                                    alone
 ``rst_n`` during init                               tables partly cleared, init must run again
 ==================================================  ==============================================
 

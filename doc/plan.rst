@@ -320,7 +320,9 @@ Resets
 
 Each reset is synchronized in both domains, for assertion as well as release,
 by two-flop synchronizers fed straight from the pin. A pipelined synchronous
-reset then reaches the spine and the slices. All other flops use a synchronous
+reset then reaches the spine and the slices. The ``aresetn`` pin also clears
+``BVALID`` and ``RVALID`` at the first ``aclk`` edge at which it is low, because
+AXI wants them low during reset and the front end is cleared three edges later. All other flops use a synchronous
 reset or none, because ASAP7 has no scan flop with an asynchronous reset.
 Every ready output is a plain flop on its port's clock. It falls first, at the
 third edge after the reset pin falls, and the logic behind it is reset later

@@ -20,16 +20,13 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Floorplan: the outline follows from the SRAM count at 54% after growth, two points
-# under the 56% limit. Scan flops (SDFHx1 is 1.35 um wide against 1.08), hold buffers
-# on about 1,400 SRAM inputs and repair are taken to bring the synthesized cells to
-# 1.8 times their area, so 40 entries (66,912 um2 of SRAM, 5,420 um2 of cells) give
-# 142,000 um2. The aspect aim of 1.18 keeps the outline under 1.2:1 after snapping to
-# rows and sites, about 409 x 347 um. The band above the 238 um SRAM stack keeps at
-# least 100 um for the port registers, channel heads, the 46.8 um metadata SRAMs and
-# the tree. Plain channels of 5.4 um (100 sites, under the 12 um limit) leave about
-# 32 um to each logic channel. At 56% the channels were 30 um, and global routing
-# kept 13 tracks of overflow on M2 and M3 at their edges, where the SRAM pins escape.
+# Floorplan: the outline holds the SRAMs and the synthesized cells grown by 1.43 (scan
+# flops, hold buffers on the SRAM inputs and repair) at the 56% design point, so 66,912 um2
+# of SRAM and 5,418 um2 of cells give 133,321 um2. The aspect aim of 1.18 would make it
+# 336.1 um high, but the 237.6 um SRAM stack and the band of at least 100 um above it for
+# the port registers, channel heads, the 46.8 um metadata SRAMs and the tree set 337.77 um
+# on the row grid. The outline is therefore 394.74 x 337.77 um (1.169:1), and plain
+# channels of 2.16 um (40 sites) leave 30.56 um to each logic channel.
 export PRE_FLOORPLAN_TCL = $(ACL_FLOW)/outline.tcl
 export ACL_UTILIZATION = 56
 export ACL_ASPECT = 1.18
