@@ -85,6 +85,7 @@ bench.%:
 RESET_TESTS := reset_clk reset_axi reset_both reset_clk_start reset_axi_start
 RESET_STARTS := 1 2 3
 RESET_RUNS := reset_clk.1 reset_axi.1 reset_both.1 reset_both.2 reset_clk_start.1 reset_axi_start.1 \
+  reset_held.1 axi_reset_valid.1 \
   $(foreach start,$(RESET_STARTS),$(addsuffix .1.start$(start),$(RESET_TESTS)))
 
 .PHONY: bench-resets bench-ordering bench-activity

@@ -301,6 +301,10 @@ module harrier_acl_tb;
   logic [31:0] r_held_data = '0;
   bit          ready_at_handshake = 1'b0;
   bit          axi_backpressure = 1'b0;
+  bit          bready_low = 1'b0;
+  bit          rready_low = 1'b0;
+  int          write_responses = 0;
+  int          read_responses = 0;
 
   // ---------------------------------------------------------------------------
   // Random numbers
@@ -796,10 +800,11 @@ module harrier_acl_tb;
       if (r_fire && write_in_flight.size() > 0) begin
         error("read answered while a write taken before or with it is unanswered");
       end
-      if (b_held && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_held_resp)) begin
+      // AXI lets a slave withdraw a response only in reset
+      if (b_held && (s_axi_bvalid === 1'b1 ? s_axi_bresp !== b_held_resp : aresetn === 1'b1)) begin
         error("write response changed before it was taken");
       end
-      if (r_held && (s_axi_rvalid !== 1'b1 || s_axi_rresp !== r_held_resp || s_axi_rdata !== r_held_data)) begin
+      if (r_held && (s_axi_rvalid === 1'b1 ? s_axi_rresp !== r_held_resp || s_axi_rdata !== r_held_data : aresetn === 1'b1)) begin
         error("read response changed before it was taken");
       end
       if (axi_readies_must_be_low() && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)) begin
@@ -809,6 +814,7 @@ module harrier_acl_tb;
 
     // responses, in request order
     if (b_fire) begin
+      write_responses++;
       if (s_axi_bresp !== RESP_OKAY && s_axi_bresp !== RESP_SLVERR) begin
         error($sformatf("write response %b is neither OKAY nor SLVERR", s_axi_bresp));
       end
@@ -820,6 +826,7 @@ module harrier_acl_tb;
       end
     end
     if (r_fire) begin
+      read_responses++;
       if (s_axi_rresp !== RESP_OKAY && s_axi_rresp !== RESP_SLVERR) begin
         error($sformatf("read response %b is neither OKAY nor SLVERR", s_axi_rresp));
       end
@@ -893,6 +900,16 @@ module harrier_acl_tb;
   always @(posedge clk) begin
     if (scan_en !== 1'b0) begin
       error($sformatf("scan_en is %b in a functional run", scan_en));
+    end
+  end
+
+  // AXI wants BVALID and RVALID low while aresetn is. The front end clears them
+  // at the first aclk edge that sees the pin low, so they are sampled half a clk
+  // cycle after every aclk edge from that one until the pin rises.
+  always @(negedge clk) begin
+    if (axi_armed && aclk === 1'b1 && aresetn === 1'b0 && aresetn_aclk_edges >= 1 &&
+        (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)) begin
+      error($sformatf("s_axi_bvalid %b and s_axi_rvalid %b after aclk edge %0d of aresetn", s_axi_bvalid, s_axi_rvalid, aresetn_aclk_edges));
     end
   end
 
@@ -1106,8 +1123,8 @@ module harrier_acl_tb;
     if (aclk === 1'b1) begin
       drive_write_channel();
       drive_read_channel();
-      s_axi_bready = !(axi_backpressure && chance(40));
-      s_axi_rready = !(axi_backpressure && chance(40));
+      s_axi_bready = !(axi_backpressure && chance(40)) && !bready_low;
+      s_axi_rready = !(axi_backpressure && chance(40)) && !rready_low;
     end
   end
 
@@ -3174,6 +3191,9 @@ module harrier_acl_tb;
     source_mode = SOURCE_RANDOM;
     idle_cycles(100);
     stop_keys();
+
+    // the cases of reset_held, which sign-off runs here
+    rst_n_on_held_requests();
   endtask
 
   // R15 and N4: aresetn while a command is in the engine
@@ -3326,6 +3346,9 @@ module harrier_acl_tb;
     // aresetn in each clk cycle of a pending register write and read
     aresetn_in_each_cycle(1'b1);
     aresetn_in_each_cycle(1'b0);
+
+    // the cases of axi_reset_valid, which sign-off runs here
+    aresetn_on_responses();
   endtask
 
   // both resets while one register transfer is under way
@@ -3509,6 +3532,269 @@ module harrier_acl_tb;
     end
     read_data_registers();
     ecc_counters();
+  endtask
+
+  // Requests that rst_n catches waiting in the front end. Edges are clk edges counted
+  // from the aclk edge that takes the requests (edge 0), so aclk edges are the even ones.
+
+  // responses given since the counts were taken, after a margin for a late second one
+  task automatic check_responses(input int writes_before, input int reads_before, input int writes, input int reads,
+                                 input string what);
+    idle_cycles(80);
+    if (write_responses - writes_before != writes || read_responses - reads_before != reads) begin
+      error($sformatf("%s: %0d write and %0d read responses, expected %0d and %0d", what,
+                      write_responses - writes_before, read_responses - reads_before, writes, reads));
+    end
+  endtask
+
+  // A slice read command and a DATA[2] read taken together at edge 0, so the read
+  // waits behind the command. rst_n falls between edges 2 and 3 and rises between
+  // 10 and 11, and the command's SLVERR is held by BREADY until edge 14.
+  task automatic rst_n_behind_command();
+    logic [31:0] command;
+    int write_ticket;
+    int read_ticket;
+    int writes_before;
+    int reads_before;
+    longint start;
+
+    command = command_word(OP_READ, TABLE_SLICE, 1, 0, 5);
+    writes_before = write_responses;
+    reads_before = read_responses;
+    bready_low = 1'b1;
+    @(posedge clk);
+    write_ticket = write_post(REG_CMD, command);
+    read_ticket = read_post(REG_DATA + 8);
+    wait_taken(write_ticket);
+    start = write_taken_cycle[write_ticket % TICKETS];
+    if (read_taken_cycle[read_ticket % TICKETS] != start) begin
+      error($sformatf("read taken at cycle %0d, not with the command at cycle %0d", read_taken_cycle[read_ticket % TICKETS], start));
+    end
+
+    aclk_step();
+    rst_n_fall();
+    idle_cycles(8);
+    rst_n_rise();
+
+    // BREADY is 1 from the drive point after edge 12. Edge 14 is also where the aclk
+    // copy of rst_n is released, so the read is left for after the reset.
+    @(posedge clk);
+    bready_low = 1'b0;
+    write_wait(write_ticket);
+    read_wait(read_ticket);
+    note($sformatf("command answered at edge %0d, read at edge %0d", write_answer_cycle[write_ticket % TICKETS] - start,
+                   read_answer_cycle[read_ticket % TICKETS] - start));
+
+    if (write_dropped(write_ticket) || write_resp[write_ticket % TICKETS] !== RESP_SLVERR) begin
+      error($sformatf("command %08h cut by rst_n: response %0d, not SLVERR", command, write_resp[write_ticket % TICKETS]));
+    end
+    if (read_dropped(read_ticket)) begin
+      error("read held behind the command got no response");
+    end else if (read_resp[read_ticket % TICKETS] !== RESP_SLVERR || read_data[read_ticket % TICKETS] !== '0) begin
+      error($sformatf("read of %04h taken at edge 0 beside the command: response %0d data %08h at edge %0d, not SLVERR with 0",
+                      REG_DATA + 8, read_resp[read_ticket % TICKETS], read_data[read_ticket % TICKETS],
+                      read_answer_cycle[read_ticket % TICKETS] - start));
+    end
+    check_responses(writes_before, reads_before, 1, 1, "command and read across rst_n");
+
+    reg_check(REG_DATA + 8);
+    reg_check(REG_CMD);
+    reg_write(REG_STATUS, 32'h4);
+  endtask
+
+  // A read and one part of a DATA[3] write taken at the first aclk edge after rst_n
+  // falls, the pin falling just after the aclk edge before or one clk cycle later.
+  // The master offers the other part once its ready is back after the reset.
+  task automatic rst_n_beside_write_part(input bit address_first, input bit late_fall);
+    logic [31:0] value;
+    logic [1:0] expected;
+    int write_ticket;
+    int read_ticket;
+    int writes_before;
+    int reads_before;
+    longint fall_cycle;
+    string part;
+
+    part = address_first ? "address" : "data";
+    value = random32();
+    model_begin_write(REG_DATA + 12, value, expected);
+    writes_before = write_responses;
+    reads_before = read_responses;
+    if (address_first) begin
+      write_data_lag = 1000;
+    end else begin
+      write_address_lag = 1000;
+    end
+    aclk_step();
+    @(posedge clk);
+    write_ticket = write_post(REG_DATA + 12, value);
+    read_ticket = read_post(REG_DATA + 12);
+
+    aclk_step();
+    if (late_fall) begin
+      @(negedge clk);
+    end
+    rst_n_fall();
+    fall_cycle = cycle;
+    idle_cycles(8);
+    rst_n_rise();
+    write_address_lag = 0;
+    write_data_lag = 0;
+
+    if (read_taken_cycle[read_ticket % TICKETS] != fall_cycle + (late_fall ? 1 : 2)) begin
+      error($sformatf("read taken at cycle %0d, not at the first aclk edge after rst_n fell at cycle %0d",
+                      read_taken_cycle[read_ticket % TICKETS], fall_cycle));
+    end
+    if (!(address_first ? offer_aw_done : offer_w_done)) begin
+      error($sformatf("write %s not taken before rst_n", part));
+    end
+
+    // the other part once its ready is back
+    waiting_for = "the AXI readies to rise after rst_n";
+    while ((address_first ? s_axi_wready : s_axi_awready) !== 1'b1) begin
+      @(negedge clk);
+    end
+    @(posedge clk);
+    if (address_first) begin
+      data_lag_left = 1;
+    end else begin
+      address_lag_left = 1;
+    end
+    write_wait(write_ticket);
+    read_wait(read_ticket);
+
+    model_finish_write(write_ticket, REG_DATA + 12, value, expected);
+    if (read_dropped(read_ticket)) begin
+      error($sformatf("read beside the write %s got no response", part));
+    end else if (read_resp[read_ticket % TICKETS] !== RESP_SLVERR || read_data[read_ticket % TICKETS] !== '0) begin
+      error($sformatf("read of %04h taken beside the write %s at the first aclk edge of rst_n: response %0d data %08h, not SLVERR with 0",
+                      REG_DATA + 12, part, read_resp[read_ticket % TICKETS], read_data[read_ticket % TICKETS]));
+    end
+    check_responses(writes_before, reads_before, 1, 1, $sformatf("write %s and read across rst_n", part));
+
+    reg_check(REG_DATA + 12);
+    reg_write(REG_STATUS, 32'h4);
+  endtask
+
+  task automatic rst_n_on_held_requests();
+    rst_n_behind_command();
+    rst_n_beside_write_part(1'b1, 1'b0);
+    rst_n_beside_write_part(1'b0, 1'b1);
+    rst_n_beside_write_part(1'b1, 1'b1);
+    rst_n_beside_write_part(1'b0, 1'b0);
+  endtask
+
+  task automatic test_reset_held();
+    start_up();
+    rst_n_on_held_requests();
+  endtask
+
+  // aresetn while a response waits for its ready, with the pin falling just after an
+  // aclk edge or one clk cycle later. A read taken beside the write waits as well.
+  task automatic aresetn_on_held_response(input bit write, input bit late_fall, input bit with_read);
+    logic [31:0] value;
+    int ticket;
+    int read_ticket;
+
+    value = random32();
+    if (write) begin
+      bready_low = 1'b1;
+      ticket = write_post(REG_DATA + 12, value);
+      if (with_read) begin
+        read_ticket = read_post(REG_DATA + 12);
+      end
+    end else begin
+      rready_low = 1'b1;
+      ticket = read_post(REG_DATA + 12);
+    end
+    waiting_for = "a response held by its ready";
+    while ((write ? s_axi_bvalid : s_axi_rvalid) !== 1'b1) begin
+      @(negedge clk);
+    end
+    idle_cycles(4);
+
+    aclk_step();
+    if (late_fall) begin
+      @(negedge clk);
+    end
+    if ((write ? s_axi_bvalid : s_axi_rvalid) !== 1'b1) begin
+      error("the response was not held when aresetn fell");
+    end
+    aresetn_fall();
+    idle_cycles(8);
+    aresetn_rise();
+    @(posedge clk);
+    bready_low = 1'b0;
+    rready_low = 1'b0;
+
+    if (write) begin
+      write_wait(ticket);
+      if (!write_dropped(ticket)) begin
+        error($sformatf("write response held across aresetn was taken at cycle %0d", write_answer_cycle[ticket % TICKETS]));
+      end
+      if (with_read) begin
+        read_wait(read_ticket);
+      end
+      data_register[3] = value;
+      data_known[3] = 1'b1;
+    end else begin
+      read_wait(ticket);
+      if (!read_dropped(ticket)) begin
+        error($sformatf("read response held across aresetn was taken at cycle %0d", read_answer_cycle[ticket % TICKETS]));
+      end
+    end
+    idle_cycles(20);
+    reg_check(REG_DATA + 12);
+  endtask
+
+  // aresetn from each clk cycle after a request is taken, so that its answer from the
+  // clk side comes before, during or after the reset
+  task automatic aresetn_after_forward(input bit write);
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit dropped;
+    int length;
+    int ticket;
+
+    if (write) begin
+      plain_write(REG_DATA + 12, 32'h0, resp, dropped);
+      length = int'(write_answer_cycle[(write_posted - 1) % TICKETS] - write_taken_cycle[(write_posted - 1) % TICKETS]);
+    end else begin
+      plain_read(REG_DATA + 12, value, resp, dropped);
+      length = int'(read_answer_cycle[(read_posted - 1) % TICKETS] - read_taken_cycle[(read_posted - 1) % TICKETS]);
+    end
+    data_register[3] = '0;
+    for (int delay = 0; delay <= length + 2; delay++) begin
+      ticket = write ? write_post(REG_DATA + 12, 32'h3C00_0000 | delay) : read_post(REG_DATA + 12);
+      waiting_for = "the request to be taken";
+      while ((write ? write_taken_cycle[ticket % TICKETS] : read_taken_cycle[ticket % TICKETS]) < 0) begin
+        @(negedge clk);
+      end
+      idle_cycles(delay);
+      pulse_aresetn_clk();
+      if (write) begin
+        write_wait(ticket);
+        data_known[3] = 1'b0;
+      end else begin
+        read_wait(ticket);
+      end
+      reg_check(REG_ID);
+      reg_write(REG_DATA + 12, 32'h0);
+    end
+  endtask
+
+  task automatic aresetn_on_responses();
+    aresetn_on_held_response(1'b1, 1'b0, 1'b0);
+    aresetn_on_held_response(1'b0, 1'b0, 1'b0);
+    aresetn_on_held_response(1'b1, 1'b1, 1'b1);
+    aresetn_on_held_response(1'b0, 1'b1, 1'b0);
+    aresetn_after_forward(1'b1);
+    aresetn_after_forward(1'b0);
+  endtask
+
+  task automatic test_axi_reset_valid();
+    start_up();
+    aresetn_on_responses();
   endtask
 
   // one register write and one read to the same register, with the write's address or
@@ -4076,6 +4362,22 @@ module harrier_acl_tb;
   end
 
   initial begin
+    wait (test_started);
+    if (test_name == "reset_held") begin
+      test_reset_held();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "axi_reset_valid") begin
+      test_axi_reset_valid();
+      finish_run();
+    end
+  end
+
+  initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
 
@@ -4134,7 +4436,7 @@ module harrier_acl_tb;
 
     case (test_name)
       "workload", "chains", "updates", "ecc", "reset_clk", "reset_axi", "reset_both", "init",
-      "reset_clk_start", "reset_axi_start", "ordering": begin
+      "reset_clk_start", "reset_axi_start", "ordering", "reset_held", "axi_reset_valid": begin
         watchdog_limit = 200000;
       end
       "slice_access": watchdog_limit = 1000000;
