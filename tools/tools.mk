@@ -26,6 +26,8 @@ EQUIV ?= eqcheck
 export CLOCK_LAYERS_TCL := $(CURDIR)/tools/clock_layers.tcl
 PNR_FLOW_FILES := tools/clock_layers.tcl
 
-# the top's ECO hook that evens out its routed clock tree
+# the top's ECO hooks that even out its routed clock tree and price area against period
+# in its repairs
 export ROUTED_CLOCK_TCL := $(CURDIR)/tools/routed_clock_tree.tcl
-PNR_ECO_FILES := tools/routed_clock_tree.tcl
+export REPAIR_PRICE_TCL := $(CURDIR)/tools/repair_price.tcl
+PNR_ECO_FILES := tools/routed_clock_tree.tcl tools/repair_price.tcl
