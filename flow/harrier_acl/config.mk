@@ -160,8 +160,19 @@ export TOP_ECO_TRIM_PORTS = ^(pkt_wr_in|hdr_key|hdr_valid)(\[|$$)
 # leaves is read on estimates until it is routed again: sign-off read up to 11.2 ps less
 # hold than the 5 ps kept there (hdr_key[379] at FF, run so_end2).
 export TOP_ECO_TRIM_HOLD_MARGIN = 15
-# Rounds of that last repair on the routed wires
-export TOP_ECO_END_ROUNDS = 2
+# Rounds of that last repair on the routed wires. Each round's changes move neighbours
+# that only the next round reads: with two rounds the bus inputs read -17.5 ps after the
+# last, with three -15.6 ps, and five left none of them short (commit bef6526). The first
+# rounds also repair hold and lay detoured nets again, the last two only trim, and one
+# more round repairs hold alone.
+export TOP_ECO_END_ROUNDS = 6
+export TOP_ECO_END_HOLD_ROUNDS = 4
+# A net on a path short of setup is laid again when its wire is longer than this many
+# times the span of its pins plus this length (um)
+export TOP_ECO_DETOUR_RATIO = 2
+export TOP_ECO_DETOUR_LEAST = 20
+# Percent of cell area that the ECO's repairs may spend for 1% of the period
+export TOP_ECO_AREA_PER_PERIOD = 20
 # The ECO times the design on the parasitics that sign-off extracts: the open timer's
 # extraction, with the kit's via resistances (setRC.tcl, in ohms) on the cut layers
 export TOP_ECO_RC_EXE = openroad

@@ -266,6 +266,15 @@ proc eco_trim_bus_holds {margin} {
 }
 eco_trim_bus_holds $::env(TOP_ECO_HOLD_TRIM_MARGIN)
 
+# The top's cells fill little of its rows (9,622 um2 of cells with 130,083 um2 free), so
+# the repairs below may spend area for time. At the router's own price the last setup
+# repair stopped 7.2 ps short on the header inputs, rating each further step not worth
+# its area (commit bef6526). Where the router has no such price, the hook is left unset.
+if {[info exists ::env(REPAIR_PRICE_TCL)] && $::env(REPAIR_PRICE_TCL) ne ""} {
+  set repair_area_per_period $::env(TOP_ECO_AREA_PER_PERIOD)
+  source $::env(REPAIR_PRICE_TCL)
+}
+
 # slew and capacitance on the extracted wires first (sign-off read 13 slew misses on the
 # routed top of run top_r9, which the repairs before routing had left), then setup, then
 # hold
@@ -634,34 +643,106 @@ proc eco_size_slew_drivers {limit margin hold_margin buffers inverters file} {
   }
   utl::info FLW 991 "eco: $sized drivers sized for slew on the extracted wires, $left left"
 }
+# Nets that the router laid far round on paths still short of setup are taken up and
+# laid again. The header input hdr_valid reached the ready logic and the engine behind a
+# wire of 158 um on M6 and M7 between two buffers 40 um apart, where those paths missed
+# setup by up to 10.9 ps (commit bef6526).
+proc eco_detoured_nets {margin ratio least} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" && ![get_property $pin is_port]} {
+        continue
+      }
+      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      if {$net eq "NULL" || [dict exists $found [$net getName]] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+      }
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+      set length [expr {[[$net getWire] getLength] / double($dbu)}]
+      if {$length > $ratio * $span + $least} {
+        dict set found [$net getName] [format "%.1f um for %.1f" $length $span]
+      }
+    }
+  }
+  dict for {name text} $found {
+    utl::info FLW 994 "eco: $name laid round, $text"
+    lappend ::eco_end_nets $name
+  }
+  return [dict size $found]
+}
+
 # Each round routes the nets it changed again, which moves a few neighbours; the next
 # round reads them anew.
+# A last round repairs hold alone, since the rounds before it leave hold misses that only
+# their successors read.
 for {set round 1} {[info exists ::env(TOP_ECO_TRIM_PORTS)] && $::env(TOP_ECO_TRIM_PORTS) ne ""
-                   && $round <= $::env(TOP_ECO_END_ROUNDS)} {incr round} {
+                   && $round <= $::env(TOP_ECO_END_ROUNDS) + 1} {incr round} {
   eco_extract eco_routed_$round
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   global_route -start_incremental
-  eco_trim_input_paths $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_TRIM_HOLD_MARGIN) \
-    $::env(TOP_ECO_TRIM_PORTS) $::env(TOP_ECO_PORT_BUFFER_CELLS)
-  # The other paths short of setup on these wires (sign-off read the reset into the third
-  # slice at -12.8 ps behind a row of nine buffers that the earlier repair strung, run
-  # so_end2)
-  repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
-  # Slew once more on the routed wires. The repair of slew above judges the wires it
-  # changes on estimates, and sign-off read 14 misses on the routed top (run top_rH:
-  # _42256_/A2 at 0.376 ns behind a BUFx2 on a long wire, the scan enable's loads behind
-  # another, against 0.32); the same timer on these parasitics reads each of them.
-  # The scan enable is held at 0 in the functional constraints, and in this session its
-  # loads then drop out of the slew report (10 of sign-off's misses were on them, run
-  # so_end3), so the hold is lifted for the repair.
-  unset_case_analysis [get_ports scan_en]
-  eco_size_slew_drivers $::env(TOP_ECO_SLEW_LIMIT) $::env(TOP_ECO_SLEW_MARGIN) \
-    $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SLEW_BUFFERS) $::env(TOP_ECO_SLEW_INVERTERS) \
-    $::env(REPORTS_DIR)/5_4_eco_slew.rpt
-  set_case_analysis 0 [get_ports scan_en]
+  if {$round > $::env(TOP_ECO_END_ROUNDS)} {
+    # Only the ends that miss: with a margin in hand everywhere, the repair put 41 hold
+    # buffers in for one end 0.8 ps short, and the 87 nets laid again moved bus inputs
+    # 4.7 ps short of setup at sign-off (commit bef6526). Slew is repaired after it.
+    set ::eco_end_nets {}
+    repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -hold_missed_only -verbose
+    unset_case_analysis [get_ports scan_en]
+    eco_size_slew_drivers $::env(TOP_ECO_SLEW_LIMIT) $::env(TOP_ECO_SLEW_MARGIN) \
+      $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SLEW_BUFFERS) $::env(TOP_ECO_SLEW_INVERTERS) \
+      $::env(REPORTS_DIR)/5_4_eco_slew.rpt
+    set_case_analysis 0 [get_ports scan_en]
+  } else {
+    eco_trim_input_paths $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_TRIM_HOLD_MARGIN) \
+      $::env(TOP_ECO_TRIM_PORTS) $::env(TOP_ECO_PORT_BUFFER_CELLS)
+    # The other paths short of setup on these wires (sign-off read the reset into the
+    # third slice at -12.8 ps behind a row of nine buffers that the earlier repair
+    # strung, run so_end2)
+    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
+    # Hold once more on these wires: the rounds' changes to the input paths left hold
+    # misses at FF that no later step read (u_key.header_0[225] at -6.8 ps and the scan
+    # input of u_bus_north.q[2] at -5.1 ps, commit bef6526). The hold repair judges the
+    # nets it changes on estimates and put up to 74 ps of hold buffers on bus inputs
+    # with 45 ps of hold slack once routed, so the later rounds leave hold and the
+    # detours alone and take such buffers off again.
+    if {$round <= $::env(TOP_ECO_END_HOLD_ROUNDS)} {
+      eco_detoured_nets $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_DETOUR_RATIO) \
+        $::env(TOP_ECO_DETOUR_LEAST)
+      repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
+    }
+    # Slew once more on the routed wires. The repair of slew above judges the wires it
+    # changes on estimates, and sign-off read 14 misses on the routed top (run top_rH:
+    # _42256_/A2 at 0.376 ns behind a BUFx2 on a long wire, the scan enable's loads
+    # behind another, against 0.32); the same timer on these parasitics reads each of
+    # them. The scan enable is held at 0 in the functional constraints, and in this
+    # session its loads then drop out of the slew report (10 of sign-off's misses were
+    # on them, run so_end3), so the hold is lifted for the repair.
+    unset_case_analysis [get_ports scan_en]
+    eco_size_slew_drivers $::env(TOP_ECO_SLEW_LIMIT) $::env(TOP_ECO_SLEW_MARGIN) \
+      $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SLEW_BUFFERS) $::env(TOP_ECO_SLEW_INVERTERS) \
+      $::env(REPORTS_DIR)/5_4_eco_slew.rpt
+    set_case_analysis 0 [get_ports scan_en]
+  }
   set fixed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
