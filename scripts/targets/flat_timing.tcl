@@ -149,8 +149,9 @@ proc flat_reference {name} {
   return [list -clock $name -reference_pin [get_pins $label]]
 }
 
-# Constraints of the top, with the tree built. The block's SRAMs have a typical view
-# only, so they get the derates that the block's own constraints give them.
+# Constraints of the top, with the tree built. The SRAMs have a typical view only: the
+# top's constraints derate the top's own SRAMs' delays and checks, and the block's SRAMs
+# get the same derates here, as the block's own constraints give them.
 set channel [open $::env(SDC_FILE)]
 set text [read $channel]
 close $channel
