@@ -26,7 +26,7 @@ check() {
 good $python scripts/feed_points.py --layer M6 --partition "acl_slice=$slice_def" --via via6_7
 
 # the first VDD point moved east (a digit put before its x)
-sed -E '/^sources\.VDD = / s/^(sources\.VDD = \[\["M6", )([0-9]+)\./\1\21./' \
+sed -E '/^sources\.VDD = / s/^(sources\.VDD = \[\["M6", )([0-9]+)\./\11\2./' \
   "$folder/good.toml" > "$folder/moved.toml"
 if cmp -s "$folder/good.toml" "$folder/moved.toml"; then
   echo "slice_feed_points_fails: the moved configuration is unchanged"
