@@ -540,12 +540,18 @@ the design does not follow.
 RTL freeze
 ----------
 
-The RTL is frozen at commit e3d9f5a, the last change to rtl/ and models/.
-Both levels were routed from it on this machine, with the results in runs/
-(runs/slice_signoff.rst and runs/top_second_round.rst). Any later change to the
-RTL needs a reason from a report, a review finding or a failing test, named in
-its commit. CI collects line and branch coverage at both levels from the
-freeze on.
+The RTL was frozen at commit e3d9f5a. Both levels were routed from it on this
+machine, with the results in runs/ (runs/slice_signoff.rst and
+runs/top_second_round.rst). Any later change to the RTL needs a reason from a
+report, a review finding or a failing test, named in its commit. CI collects
+line and branch coverage at both levels from the freeze on.
+
+One change has followed, commit bef6526, the last change to rtl/. It mends two
+faults of the AXI front end against its reset rules (a request held beside
+another through ``rst_n`` was carried out and answered OKAY, and ``BVALID`` and
+``RVALID`` stayed high into ``aresetn``), which the testbench's reset runs now
+catch. The slice's logic is unchanged, and the top was laid out again
+(runs/top_relayout.rst).
 
 At the freeze the slice was sized for 54% (409.2 x 347.0 um, 52.6% once routed),
 because global routing had kept 13 tracks of overflow at the SRAM pins with 30 um

@@ -17,68 +17,73 @@ shows a routed slice.
 ## Targets and results
 
 Figures from the runs named, on this machine; each run's record in runs/ names its
-commit. "Release run" below is the release 1.0 run: `make ci`, then `make signoff`, clean clone of commit 852f776 (runs/release_1_0.rst). The slice is signed off (SIGNOFF PASS in that
-run); the top, and so the design, is not (SIGNOFF FAIL in that run: the drop is open,
-and the record check failed on one figure missing from runs/signoff.csv, since recorded).
+commit. The front end's reset mend and the SRAM check derate (commit bef6526) were laid
+out in the top again (runs/top_relayout.rst); the slice's layout did not change and was
+rebuilt bit for bit. "Slice run" below is the slice's full sign-off of commit 9c47fb7
+(SIGNOFF PASS, 2,464 s at six jobs), "top run" the top's full sign-off of commit 99d53d5
+(SIGNOFF OPEN, not signed off, 6,003 s at twelve jobs, with `--record`), and "targets"
+`make targets` on that top's build; all on 2026-12-25 and 2026-12-26.
 
 | Target (the specification's) | Measured | Met | Run |
 |---|---|---|---|
-| clk 1.4 GHz (714 ps), slice | SIGNOFF PASS: 29 checks pass (setup +14.7 ps, hold +13.0 ps, drc, lvs, gatesim 24 of 24, mutants, ir 0.73%, record) | met | release run |
-| clk 1.4 GHz (714 ps), top | setup +0.8 ps and hold +0.03 ps at SS, met at every corner and mode (FF setup +87.5 ps, hold +3.8 ps); electrical, clocks (port-register skew 31.7 ps, clock slew 31.9 ps), lvs, routing, grid and drc pass (drc on 1,440 of 7,200 windows) | met | release run |
-| Flat timing, both levels | SS setup -4.2 ps on 12 bus inputs, SS hold -1.1 ps on one; FF met (setup +101.5 ps, hold +4.6 ps), with the port budgets against the top's own registers as in its sign-off; the release run, with the reference among the slices' registers, read -61.3 ps and -40.0 ps | missed | `make targets-flat` on the build of commit 852f776, check of commit f940c6e (runs/flat_timing.rst); release run |
-| Lookup rate 100% | 100% | met | bench `+test=workload` in sign-off's bench check, release run |
-| Key to result at most 22 cycles | 20 | met | bench `+test=workload`, release run |
-| No router violations | slice 0, top 0 | met | release run (sign-off's routing figures) |
-| Skew 120 ps over every clk register | 86.6 ps over 38,140 clock pins, flat at SS | met | `make targets-flat`, release run |
-| Insertion at most 650 ps | 594.9 ps, flat at SS | met | `make targets-flat`, release run |
-| SLVT at most 32% of cells | 15.01% over both levels (slice 12.66%, top 23.35%) | met | `make targets-slvt`, release run |
-| Static IR drop 3% over both levels, 1.5% at each | top 6.37% VDD and 5.30% VSS with the slices' current; slice 0.73% fed only where the top's vias land on its M6 pins; summing script (`make targets-ir`, the router's analysis) 4.232% VDD, 3.795% VSS | missed (top) | sign-off's ir check and `make targets-ir`, release run; the study: runs/top_drop.rst |
-| Partitions at 56%, at most 1.2:1 | 56.08%, 394.74 x 337.77 um (133,331 um2), 1.169:1 | met | `make targets-utilization`, release run |
-| Top outline at most 720,000 um2 | 799.52 x 895.86 um, 716,262 um2 | met | sign-off's goals check, release run |
-| Product rules | clock layers, padding, M7 reserve and kit rules clean; clock spacing: slice 4 pairs, top 21 pairs and 4 nets without the rule | missed | `make compliance`, release run |
-| Mutants 85% caught | slice 93.3%, top 93.3% | met | sign-off's mutant check, release run |
-| Coverage 90% lines and branches | 100% and 100% at both levels | met | sign-off's coverage check, release run |
-| Cells about 270,000 | 189,923 synthesized over all levels; 301,016 placed with buffers, tree and taps (4 x 58,710 + 66,176) | estimate | sign-off's figures, release run |
+| clk 1.4 GHz (714 ps), slice | SIGNOFF PASS: 29 checks pass (setup +14.7 ps, hold +13.0 ps, drc, lvs, gatesim 24 of 24, mutants, ir 0.73%, record) | met | slice run; drop 0.717% with the relaid top's feed points (run slice_ir, `--only ir`) |
+| clk 1.4 GHz (714 ps), top | setup -3.2 ps at SS on 17 endpoints (the five worst all bus inputs of the south rank), hold +4.9 ps at SS; FF setup +93.0 ps, hold +8.8 ps; clocks (skew 49.5 ps, port-register skew 16.3 ps, clock slew 40.8 ps), lvs, routing, grid and drc pass (drc on 1,440 of 7,200 windows); electrical misses two slew pins (0.331 ns against 0.32 on the `scan_in[6]` path) | missed | top run |
+| Flat timing, both levels | SS setup -4.8 ps on 12 endpoints, SS hold +1.5 ps; FF met (setup +101.2 ps, hold +9.0 ps), with the port budgets against the top's own registers as in its sign-off | missed | targets (runs/flat_timing.rst for the reference) |
+| Lookup rate 100% | 100% | met | bench `+test=workload` in sign-off's bench check, top run |
+| Key to result at most 22 cycles | 20 | met | bench `+test=workload`, top run |
+| No router violations | slice 0, top 0 | met | slice run, top run (sign-off's routing figures) |
+| Skew 120 ps over every clk register | 79.2 ps over 38,140 clock pins, flat at SS | met | targets |
+| Insertion at most 650 ps | 585.6 ps, flat at SS | met | targets |
+| SLVT at most 32% of cells | 15.00% over both levels (slice 12.66%, top 23.94%) | met | targets |
+| Static IR drop 3% over both levels, 1.5% at each | top 5.47% VDD and 5.08% VSS with the slices' current; slice 0.717% fed only where the top's vias land on its M6 pins; summing script (`make targets-ir`, the router's analysis) 4.342% VDD, 3.299% VSS | missed (top) | top run, slice_ir and targets; the study: runs/top_drop.rst |
+| Partitions at 56%, at most 1.2:1 | 56.08%, 394.74 x 337.77 um (133,331 um2), 1.169:1 | met | targets |
+| Top outline at most 720,000 um2 | 799.52 x 895.86 um, 716,262 um2 | met | sign-off's goals check, top run |
+| Product rules | clock layers, padding, M7 reserve and kit rules clean; clock spacing: slice 4 pairs, top 7 pairs and 4 nets without the rule | missed | `make compliance` within targets |
+| Mutants 85% caught | slice 93.3%, top 93.3% | met | sign-off's mutant check, slice run and top run |
+| Coverage 90% lines and branches | 100% and 100% at both levels | met | sign-off's coverage check, slice run and top run |
+| Cells about 270,000 | 190,864 synthesized over all levels (4 x 38,953 + 35,052); 296,240 placed with buffers, tree and taps (4 x 58,710 + 61,400) | estimate | sign-off's figures, slice run and top run |
 
 ## Status
 
-The RTL is frozen at commit e3d9f5a (doc/plan.rst, RTL freeze). Both levels are
-routed at the specification's outline with no router violations, streamed to GDS
-and written out as views, and integration runs both through detailed routing.
+The RTL was frozen at commit e3d9f5a and changed once since, at commit bef6526, to
+mend two reset faults of the AXI front end (doc/plan.rst, RTL freeze). Both levels are
+routed at the specification's outline with no router violations, streamed to GDS and
+written out as views, and integration runs both through detailed routing.
 
-The slice is signed off: the release run printed SIGNOFF PASS for it with all 29
-checks, DRC and LVS included (runs/release_1_0.rst), as the first release attempt had
-on commit 4eb5083 (runs/release_attempt_1.rst).
+The slice is signed off: the slice run printed SIGNOFF PASS with all 29 checks, DRC and
+LVS included, on the same layout as release 1.0 and with the planned cell limit of the
+specification's lock. The top's new layout moved where its vias land on the slices' M6
+pins, so the slice's feed points were made again from it and its drop check was run
+again alone (0.717%, run slice_ir); the slice's full sign-off has not been repeated
+with them.
 
-The top is not signed off. In the release run its sign-off passed 28 checks: timing
-at every corner and mode (setup +0.8 ps and hold +0.03 ps at SS), electrical, clocks,
-power, lvs, routing, grid, gate-level simulation, mutants, coverage and DRC on its
-1,440 windows. The static drop is open, and the record check failed because the
-committed runs/signoff.csv had no row for the figure `timed_endpoints`, which no
-earlier recorded run of the top had produced; that figure has since been written by
-sign-off's `--record` on the same databases, but the top's full run has not been
-repeated.
+The top is not signed off. The top run printed SIGNOFF OPEN with 26 checks passed,
+among them the bench, gate-level simulation, equivalence, crossings (with the new path
+from `aresetn` to the response valids listed and not verified by the check), mutants,
+coverage, clocks, lvs, routing and drc on its 1,440 windows; the three open checks are
+listed in `signoff/pending` with their figures:
 
-The top's ECO ends with two rounds on the routed wires, extracted again as sign-off
-does (runs/top_fifth_round.rst), lays the M7 straps over the slices that the grid
-could not (runs/top_supply.rst) and gives the vias at strap ends that a wire keeps
-short one cut row fewer (runs/top_drop.rst). The top's drop analysis draws each
-slice's recorded power from the top's grid and reads 6.37% on VDD and 5.30% on VSS
-against 1.5%. A drop study (`make drop-study`, runs/top_drop.rst) finds the M8 and M9
-mesh the largest part of it and the strap tracks over the slices that the bus wires
-hold the next; more M8 would load the bus wires, which meet setup by 0.8 ps, and
-closing the strap tracks for the straps left the router over a hundred thousand
-violations. The analysis also puts each slice's current at the middle of each of its
-M6 pins: with the same metal cut in eight pieces it reads 2.34%, still a miss. The
-slice's own drop analysis is fed only where the top's vias land on its M6 pins and
-reads 0.73%.
+- slack: setup -3.2 ps at SS on 17 endpoints, the five worst all bus inputs of the
+  south rank, where the ECO's own last reading of the same layout was +0.5 ps;
+- electrical: slew of 0.331 ns and 0.326 ns on two pins of the `scan_in[6]` path,
+  after the ECO's last hold repair resized a cell and laid its nets again;
+- ir: 5.47% on VDD and 5.08% on VSS against 1.5% (6.37% and 5.30% at release 1.0).
 
-Open, each listed with its figure in `signoff/pending`: the top's drop and the summed
-drop, clock spacing in the product rules, and flat timing on the south rank's bus
-inputs (-4.2 ps setup, -1.1 ps hold at SS, with the port budgets against the top's own
-registers as the top's sign-off holds them; runs/flat_timing.rst), and the top's hand-off
-abstract, which covers M7 whole and so hides from a chip router the one track in four
-that the layout keeps free for it.
+The top's ECO (runs/top_relayout.rst) now ends with six rounds on the routed wires,
+extracted again as sign-off does, the first four also laying detoured nets of short
+paths again and repairing hold, then a round that repairs hold only at the ends that
+miss. It lays the M7 straps over the slices that the grid could not (runs/top_supply.rst)
+and gives the vias at strap ends that a wire keeps short one cut row fewer
+(runs/top_drop.rst). A drop study (`make drop-study`, runs/top_drop.rst) finds the M8
+and M9 mesh the largest part of the top's drop and the strap tracks over the slices
+that the bus wires hold the next; more M8 would load the bus wires, whose inputs now miss
+setup by 3.2 ps, and closing the strap tracks for the straps left the router over a hundred
+thousand violations.
+
+Also open, each listed with its figure in `signoff/pending`: the summed drop, clock
+spacing in the product rules, flat timing (-4.8 ps setup at SS, hold and FF met), and
+the top's hand-off abstract, which covers M7 whole and so hides from a chip router the
+one track in four that the layout keeps free for it.
 
 ## Release 1.0
 
@@ -125,7 +130,7 @@ check and the fault runs of the utilization and feed-point checks included.
 
 `make signoff` rebuilds both levels to GDS, runs the full sign-off at each
 level and then the project's own target scripts, the scan shift runs and the
-four-state run. It is not part of `make ci`; in the release run, at twelve jobs, the slice's full sign-off took 3,402 s and the top's 11,153 s (its DRC 11,118 s of them, beside the other checks), and the whole of `make signoff` 14,748 s.
+four-state run. It is not part of `make ci`; at twelve jobs the top's full sign-off took 6,003 s in the top run (its DRC 6,002 s of them, beside the other checks), and in the release run the slice's took 3,402 s and the whole of `make signoff` 14,748 s.
 
 | Target | What it builds |
 |---|---|
