@@ -139,11 +139,11 @@ What was not run
 
 - The slice's full sign-off was not repeated with the regenerated feed points; only its
   drop check ran with them.
-- No clean-clone run of ``make ci`` or ``make signoff`` was made; the steps of
-  ``make ci`` that the changes touch ran one at a time on this build (flow gate and its
-  fault test, check-top, scan shift of the top, equivalence of the top and its fault
-  run, both early checks with their own folders, both feed point checks and their fault
-  tests, fourstate and its fault run, model test, cases, ordering and the reset runs).
-  The slice's feed point fault test failed on the new feed points and was mended
-  (commit 3f8ffad).
+- ``make ci`` ran on a clean clone of commit 1b24ca2 with an empty build folder and
+  HOME: 38 of 39 steps passed in 1,560 s, and the routed top's database equals this
+  build's (SHA-256 ``631d1876...``). ``mutants-top`` failed at once because its folder
+  held files from an earlier dry run of this session that had been stopped; run again
+  alone in that clone with the folder removed it passed (799 s). ``make signoff`` was not
+  run as one script; its sign-off runs are the ones above. The slice's feed point fault
+  test failed on the new feed points before the clone and was mended (commit 3f8ffad).
 - ``make handoff`` was not run on the relaid top.
