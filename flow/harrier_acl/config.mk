@@ -196,6 +196,8 @@ export TOP_ECO_PORT_BUFFER_CELLS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_
 export TOP_STRAP_CLEARANCE = 0.3
 export TOP_STRAP_VIA_M6_M7 = via6_7_32_288_4_1_78_78
 export TOP_STRAP_VIA_M7_M8 = via7_8_32_1600_21_1_78_78
+# The longest gap (um) between two M7 straps of a net on one track that is closed
+export TOP_STRAP_JOIN_GAP = 10
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_post.tcl
 
 # reports

@@ -436,6 +436,59 @@ proc slice_straps {} {
   }
   utl::info FLW 969 [format "slice straps: %d M7 pieces, %.1f um, %d vias to the slices' M6 pins and\
  %d to the M8 straps" $pieces [expr {double($length) / [$block getDbUnitsPerMicron]}] $vias67 $vias78]
+  straps_join $block $tracks $occupied [straps_dbu $::env(TOP_STRAP_JOIN_GAP)]
+}
+
+# The pieces over the slices end at their last crossing, and the grid's straps in the
+# spine start inside it, so the channel rows between a slice and the spine reached M7
+# only a strap pitch away: the router's drop analysis read 18.7 mV there, at the spine's
+# south edge over slice 0 (commit 99d53d5). Two M7 shapes of a net on one track, at most
+# gap apart, are joined wherever no wire or via lies within the clearance between them.
+proc straps_join {block tracks occupied gap} {
+  set m7 [[[ord::get_db] getTech] findLayer M7]
+  set joined 0
+  set length 0
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set shapes {}
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [$sbox getTechLayer] eq $m7} {
+          set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+          dict lappend shapes $x [list [$sbox yMin] [$sbox yMax] [$sbox xMin] [$sbox xMax]]
+        }
+      }
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    dict for {x list} $shapes {
+      if {$x ni $tracks} {
+        continue
+      }
+      set spans {}
+      if {[dict exists $occupied $x]} {
+        set spans [dict get $occupied $x]
+      }
+      set reach -1
+      set previous {}
+      foreach shape [lsort -integer -index 0 $list] {
+        lassign $shape y1 y2 x1 x2
+        if {[llength $previous] && $y1 > $reach && $y1 - $reach <= $gap} {
+          lassign $previous p1 p2 px1 px2
+          if {[straps_free $reach $y1 $spans] eq [list [list $reach $y1]]} {
+            odb::dbSBox_create $swire $m7 [expr {max($x1, $px1)}] $reach [expr {min($x2, $px2)}] $y1 STRIPE
+            incr joined
+            incr length [expr {$y1 - $reach}]
+          }
+        }
+        if {$y2 > $reach} {
+          set reach $y2
+          set previous $shape
+        }
+      }
+    }
+  }
+  utl::info FLW 972 [format "slice straps: %d gaps of at most %.1f um between M7 straps joined, %.1f um" \
+    $joined [expr {double($gap) / [$block getDbUnitsPerMicron]}] [expr {double($length) / [$block getDbUnitsPerMicron]}]]
 }
 
 slice_straps
