@@ -160,13 +160,28 @@ export TOP_ECO_TRIM_PORTS = ^(pkt_wr_in|hdr_key|hdr_valid)(\[|$$)
 # leaves is read on estimates until it is routed again: sign-off read up to 11.2 ps less
 # hold than the 5 ps kept there (hdr_key[379] at FF, run so_end2).
 export TOP_ECO_TRIM_HOLD_MARGIN = 15
-# Rounds of that last repair on the routed wires. Each round's changes move neighbours
-# that only the next round reads: with two rounds the bus inputs read -17.5 ps after the
-# last, with three -15.6 ps, and five left none of them short (commit bef6526). The first
-# rounds also repair hold and lay detoured nets again, the last two only trim, and one
-# more round repairs hold alone.
-export TOP_ECO_END_ROUNDS = 6
+# Faster masters that the trim tries for a hold buffer on such a path that the hold
+# slack cannot spare whole
+export TOP_ECO_TRIM_BUFFER_CELLS = HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L \
+  BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+# Rounds of that last repair on the routed wires, each after a reading of the routed
+# design, until a reading is clean: at most this many. Each round's changes move
+# neighbours that only the next round reads: with two rounds the bus inputs read
+# -17.5 ps after the last, with three -15.6 ps, and five left none of them short (commit
+# bef6526). The first rounds also repair hold with its margin and lay detoured nets
+# again; the later ones repair only the ends that miss hold.
+export TOP_ECO_END_ROUNDS = 10
 export TOP_ECO_END_HOLD_ROUNDS = 4
+# A reading is clean when setup at the slow corner and hold at every corner keep these
+# margins (ps) and no pin's slew is within the read margin (%) of the limit. The ECO
+# reads sign-off's extraction (the slews of the two pins that sign-off read over the
+# limit came out within 0.4 ps of its figures, commit 99d53d5), but its session holds
+# both corners, so that its port budgets take a reference register nearest the mean
+# clock arrival at both, where sign-off's take the nearest at each corner alone: the bus
+# inputs read 0.8 ps better here (557.7 against 558.5 ps of reference latency at SS).
+export TOP_ECO_END_SETUP_MARGIN = 2
+export TOP_ECO_END_HOLD_MARGIN = 2
+export TOP_ECO_SLEW_READ_MARGIN = 2
 # A net on a path short of setup is laid again when its wire is longer than this many
 # times the span of its pins plus this length (um)
 export TOP_ECO_DETOUR_RATIO = 2

@@ -1,8 +1,10 @@
 # Timing ECO on the routed top, on the parasitics that sign-off extracts, at both corners:
 # the routed clock tree evened out, spare hold buffers taken off the bus inputs, then
 # slew, setup and hold repair; only what changed is placed, routed and filled again.
-# A last round reads the routed result again: the inputs still short of setup, the other
-# setup misses and the slew misses are mended there, and their nets routed once more.
+# The M7 straps over the slices are laid next. Then rounds read the routed result on
+# parasitics extracted again, until a reading is clean: the inputs still short of setup,
+# the other setup, hold and slew misses are mended there, and their nets routed once
+# more. Nothing changes after the last reading but fill.
 # The stage's own constraints already hold port delays against a reference pin, which
 # OpenSTA cannot replace safely, so the session starts from the project's constraints
 # as before the tree and reads them again once the tree and wires are known.
@@ -452,11 +454,12 @@ proc eco_slacks {pin} {
   }
   return [list $setup $hold]
 }
-proc eco_trim_input_paths {margin hold_margin pattern masters} {
+proc eco_trim_input_paths {margin hold_margin pattern masters shrink_masters} {
   set block [ord::get_db_block]
   set ::eco_end_nets {}
   set removed 0
   set sized 0
+  set shrunk 0
   set paths 0
   foreach term [$block getBTerms] {
     if {[$term getIoType] ne "INPUT" || ![regexp $pattern [$term getName]]} {
@@ -478,10 +481,38 @@ proc eco_trim_input_paths {margin hold_margin pattern masters} {
     incr paths
     # Each change is timed at the path's end and kept only if setup gains and hold keeps
     # its margin: the held port buffers are sized, the unheld buffers bypassed, the
-    # slowest first, and the port buffers sized again.
-    foreach step {size bypass size} {
+    # slowest first, those left take a faster master of TOP_ECO_TRIM_BUFFER_CELLS, and
+    # the port buffers are sized again. A hold buffer that the hold slack cannot spare
+    # whole may still spare part of its delay: pkt_wr_in[777] kept a 47 ps HB2xp67 and
+    # missed setup by 3.2 ps at sign-off (commit 99d53d5).
+    foreach step {size bypass shrink size} {
       set chain [eco_input_chain $term]
-      if {$step eq "size"} {
+      if {$step eq "shrink"} {
+        foreach inst $chain {
+          if {[$inst isDoNotTouch]} {
+            continue
+          }
+          set start [$inst getMaster]
+          set best $start
+          foreach name $shrink_masters {
+            set master [[ord::get_db] findMaster $name]
+            if {$master eq "NULL"} {
+              utl::error FLW 987 "no master $name"
+            }
+            $inst swapMaster $master
+            set value [eco_slacks $end]
+            if {[llength $value] && [lindex $value 0] > [lindex $now 0]
+                && [lindex $value 1] >= $hold_margin} {
+              set best $master
+              set now $value
+            }
+          }
+          $inst swapMaster $best
+          if {$best ne $start} {
+            incr shrunk
+          }
+        }
+      } elseif {$step eq "size"} {
         foreach inst $chain {
           if {![$inst isDoNotTouch]} {
             continue
@@ -528,13 +559,19 @@ proc eco_trim_input_paths {margin hold_margin pattern masters} {
       }
     }
   }
-  utl::info FLW 989 "eco: $paths input paths short of setup on the routed wires: $removed buffers taken off, $sized port buffers sized"
+  utl::info FLW 989 "eco: $paths input paths short of setup on the routed wires: $removed buffers taken off, $shrunk given faster masters, $sized port buffers sized"
 }
-# Slew on extracted wires: each driver of a pin over the slew limit, less the margin, is
-# sized among buffers or inverters of more strength, the smallest that brings its loads
-# under it, as long as the hold slack through it keeps the margin.
+# Slew on extracted wires: each driver of a pin over the read limit (the slew limit less
+# TOP_ECO_SLEW_READ_MARGIN percent) is sized among buffers or inverters of more strength,
+# the smallest that brings its loads under the limit less the repair's margin, as long as
+# the hold slack through it keeps the margin. The pins are listed by the timer's own
+# check against a design limit set to the read limit for the listing, and set far above
+# the views' limits again after it, so that the views' limits hold for the repairs.
 proc eco_violating_slew_pins {file} {
+  set read_limit [expr {$::env(TOP_ECO_SLEW_LIMIT) * (1.0 - $::env(TOP_ECO_SLEW_READ_MARGIN) / 100.0)}]
+  set_max_transition $read_limit [current_design]
   report_check_types -max_slew -violators > $file
+  set_max_transition 1e6 [current_design]
   set pins {}
   set channel [open $file]
   foreach line [split [read $channel] "\n"] {
@@ -567,20 +604,22 @@ proc eco_size_slew_drivers {limit margin hold_margin buffers inverters file} {
   set block [ord::get_db_block]
   set done {}
   set sized 0
+  set split 0
+  set relaid 0
   set left 0
   # the pins over the limit itself are listed; their nets' drivers are sized to the target
-  foreach name [eco_violating_slew_pins $file] {
-    set cut [string last / $name]
-    set inst_name [string range $name 0 [expr {$cut - 1}]]
+  foreach pin_name [eco_violating_slew_pins $file] {
+    set cut [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$cut - 1}]]
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
       set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
     }
     if {$inst eq "NULL"} {
-      utl::warn FLW 992 "eco: no instance for slew pin $name"
+      utl::warn FLW 992 "eco: no instance for slew pin $pin_name"
       continue
     }
-    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    set iterm [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
     if {$iterm eq "NULL"} {
       continue
     }
@@ -600,6 +639,16 @@ proc eco_size_slew_drivers {limit margin hold_margin buffers inverters file} {
     dict set done [$net getName] 1
     set inst [$driver getInst]
     set start [$inst getMaster]
+    # A net that the router laid far round is laid again first: split beside its driver,
+    # the net into load_slew31614 crossed the index SRAM on a wire that left 393 ps of
+    # slew behind a BUFx12f.
+    if {[eco_detoured $net $::env(TOP_ECO_DETOUR_RATIO) $::env(TOP_ECO_DETOUR_LEAST)] ne ""} {
+      utl::info FLW 966 "eco: slew at $pin_name, [$net getName] laid round, [eco_detoured $net \
+        $::env(TOP_ECO_DETOUR_RATIO) $::env(TOP_ECO_DETOUR_LEAST)]"
+      lappend ::eco_end_nets [$net getName]
+      incr relaid
+      continue
+    }
     set kind [expr {[regexp {^(BUF|HB)} [$start getName]] ? $buffers : ([regexp {^INV} [$start getName]] ? $inverters : {})}]
     if {![llength $kind] && [regexp {^(.+?)x[0-9p]+f?_(ASAP7_75t)_(R|L|SL)$} [$start getName] -> base kit]} {
       # a logic cell: its other sizes and Vt flavours, smallest and slowest first
@@ -616,9 +665,16 @@ proc eco_size_slew_drivers {limit margin hold_margin buffers inverters file} {
       set kind [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $found]] {lindex $entry 2}]
     }
     if {![llength $kind] || [$inst isDoNotTouch]} {
-      utl::warn FLW 993 "eco: slew at $name, driver [$inst getName] ([$start getName]) is not sized"
+      utl::warn FLW 993 "eco: slew at $pin_name, driver [$inst getName] ([$start getName]) is not sized"
       incr left
       continue
+    }
+    # A hold buffer keeps its delay, and its net is split instead: sized up on the
+    # parasitics read at the time, load_slew16281 (HB1xp67) left the scan input of
+    # u_bus_north.q[2] 0.8 ps short of hold once routed, and the hold repair sized it down
+    # again in the next round.
+    if {[regexp {^HB} [$start getName]]} {
+      set kind {}
     }
     set best $start
     foreach master_name $kind {
@@ -636,12 +692,143 @@ proc eco_size_slew_drivers {limit margin hold_margin buffers inverters file} {
     $inst swapMaster $best
     if {$best ne $start} {
       incr sized
+    } elseif {[eco_split_slew_net $net $driver $target $hold_margin $buffers]} {
+      incr split
     } else {
-      utl::warn FLW 993 "eco: slew at $name, driver [$inst getName] ([$start getName]) finds no master"
+      utl::warn FLW 993 "eco: slew at $pin_name, driver [$inst getName] ([$start getName]) finds no master"
       incr left
     }
   }
-  utl::info FLW 991 "eco: $sized drivers sized for slew on the extracted wires, $left left"
+  utl::info FLW 991 "eco: $sized drivers sized, $split nets split and $relaid laid again for slew on the extracted wires, $left left"
+}
+# A net whose driver finds no master gets a buffer halfway between the driver and the
+# loads over the target, the weakest of the buffers that brings both nets under it with
+# the hold margin kept and no setup slack lost below the margin. The scan input of
+# u_bus_north.q[2] ran 108 um from a hold buffer (load_slew16281, HB1xp67), which hold
+# would not let grow, and an AO32x2 drove the front end's w_data[24] at 0.320 ns with no
+# larger size (commit 99d53d5).
+proc eco_split_slew_net {net driver target hold_margin buffers} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set value [get_property [eco_pin $iterm] slew_max]
+      if {[string is double -strict $value] && $value > $target} {
+        lappend loads $iterm
+      }
+    }
+  }
+  if {![llength $loads]} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  }
+  # a buffer of an earlier split is sized, never split again
+  if {![llength $loads] || [llength [$net getBTerms]] || [string match eco_slew* [[$driver getInst] getName]]} {
+    return 0
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set load_x 0.0
+  set load_y 0.0
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    set load_x [expr {$load_x + [$box xCenter] / double([llength $loads])}]
+    set load_y [expr {$load_y + [$box yCenter] / double([llength $loads])}]
+  }
+  # Halfway, or the point nearest it along the way that no macro covers, or else beside
+  # the driver: the legalizer moves a buffer off a macro to where the routed wire no
+  # longer suits it. The front end's w_data[24] crosses the index SRAM.
+  set box [$driver getBBox]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set margin [expr {2 * $dbu}]
+  set x ""
+  foreach share {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1 0.9 0.0} {
+    set px [expr {[$box xCenter] + $share * ($load_x - [$box xCenter])}]
+    set py [expr {[$box yCenter] + $share * ($load_y - [$box yCenter])}]
+    set covered 0
+    foreach macro $macros {
+      if {$px > [$macro xMin] - $margin && $px < [$macro xMax] + $margin
+          && $py > [$macro yMin] - $margin && $py < [$macro yMax] + $margin} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      set x [expr {$px / $dbu}]
+      set y [expr {$py / $dbu}]
+      break
+    }
+  }
+  if {$x eq ""} {
+    return 0
+  }
+  set setup_before [get_property [eco_pin $driver] slack_max]
+  set setup_floor [expr {[string is double -strict $setup_before]
+                         ? min($setup_before, $::env(TOP_ECO_SETUP_MARGIN)) : $::env(TOP_ECO_SETUP_MARGIN)}]
+  set pins [lmap iterm $loads {eco_pin $iterm}]
+  # the insertion takes up the net's wire, which is laid again whether the buffer stays
+  # or not
+  lappend ::eco_end_nets [$net getName]
+  foreach name $buffers {
+    set made [insert_buffer -buffer_cell $name -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_slew -net_name eco_slew_net]
+    set buffer [$block findInst [get_full_name $made]]
+    set out_net [[$buffer findITerm Y] getNet]
+    # The net keeps its extracted parasitics, the whole wire to the old loads, until
+    # both nets are estimated from the placement.
+    est::estimate_parasitic_net [get_nets [$net getName]]
+    est::estimate_parasitic_net [get_nets [$out_net getName]]
+    set hold [get_property [eco_pin $driver] slack_min]
+    set setup [get_property [eco_pin $driver] slack_max]
+    if {[eco_net_slew $net] <= $target && [eco_net_slew $out_net] <= $target
+        && [string is double -strict $hold] && $hold >= $hold_margin
+        && [string is double -strict $setup] && $setup >= $setup_floor} {
+      lappend ::eco_end_nets [$out_net getName]
+      utl::info FLW 999 "eco: [$net getName] split by [$buffer getName] ($name)"
+      return 1
+    }
+    foreach iterm $loads {
+      set load [$iterm getInst]
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $load setDoNotTouch $held
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+  }
+  return 0
+}
+# A routed net's length against the span of its pins, if it is longer than ratio times
+# the span plus least (um)
+proc eco_detoured {net ratio least} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[$net getWire] eq "NULL"} {
+    return ""
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set length [expr {[[$net getWire] getLength] / double($dbu)}]
+  if {$length > $ratio * $span + $least} {
+    return [format "%.1f um for %.1f" $length $span]
+  }
+  return ""
 }
 # Nets that the router laid far round on paths still short of setup are taken up and
 # laid again. The header input hdr_valid reached the ready logic and the engine behind a
@@ -662,23 +849,9 @@ proc eco_detoured_nets {margin ratio least} {
       if {$net eq "NULL" || [dict exists $found [$net getName]] || [$net getWire] eq "NULL"} {
         continue
       }
-      set xs {}
-      set ys {}
-      foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend xs [$box xCenter]
-        lappend ys [$box yCenter]
-      }
-      foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend xs [$box xCenter]
-        lappend ys [$box yCenter]
-      }
-      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-      set length [expr {[[$net getWire] getLength] / double($dbu)}]
-      if {$length > $ratio * $span + $least} {
-        dict set found [$net getName] [format "%.1f um for %.1f" $length $span]
+      set text [eco_detoured $net $ratio $least]
+      if {$text ne ""} {
+        dict set found [$net getName] $text
       }
     }
   }
@@ -689,60 +862,106 @@ proc eco_detoured_nets {margin ratio least} {
   return [dict size $found]
 }
 
-# Each round routes the nets it changed again, which moves a few neighbours; the next
-# round reads them anew.
-# A last round repairs hold alone, since the rounds before it leave hold misses that only
-# their successors read.
-for {set round 1} {[info exists ::env(TOP_ECO_TRIM_PORTS)] && $::env(TOP_ECO_TRIM_PORTS) ne ""
-                   && $round <= $::env(TOP_ECO_END_ROUNDS) + 1} {incr round} {
+# The design as it stands, read on the parasitics just extracted: the worst setup slack
+# of the slow corner, the worst hold slack of all corners, and the pins over the slew
+# read limit (with scan enable free, as for the slew repair). A reading is clean when
+# setup and hold keep TOP_ECO_END_SETUP_MARGIN and TOP_ECO_END_HOLD_MARGIN and no pin is
+# listed.
+proc eco_reading {name} {
+  set setup Inf
+  set hold Inf
+  foreach scene [sta::scenes] {
+    set hold [expr {min($hold, [sta::time_sta_ui [sta::worst_slack_scene $scene min]])}]
+    if {[$scene name] eq "slow"} {
+      set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    }
+  }
+  if {$setup eq "Inf"} {
+    utl::error FLW 995 "eco: no slow corner to read setup at"
+  }
+  unset_case_analysis [get_ports scan_en]
+  set slew [eco_violating_slew_pins $::env(REPORTS_DIR)/5_4_${name}_slew.rpt]
+  set_case_analysis 0 [get_ports scan_en]
+  set clean [expr {$setup >= $::env(TOP_ECO_END_SETUP_MARGIN) && $hold >= $::env(TOP_ECO_END_HOLD_MARGIN)
+                   && ![llength $slew]}]
+  utl::info FLW 996 [format "eco: reading %s: setup %.1f ps at the slow corner, hold %.1f ps,\
+ %d pins over the slew read limit, %s" $name $setup $hold [llength $slew] \
+    [expr {$clean ? "clean" : "not clean"}]]
+  foreach path [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+                  -slack_max $::env(TOP_ECO_END_SETUP_MARGIN)] {
+    utl::info FLW 997 [format "eco: reading %s: setup %.1f ps at %s" $name \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+  return $clean
+}
+
+# M7 straps over the slices, where the routed wires leave their tracks free. They are
+# laid before the last rounds, so that each reading below sees their coupling to the
+# wires beside them: laid after the last reading, they added about 1.5 fF to each bus
+# wire over the slices, and sign-off read the bus inputs 3.7 ps worse than the ECO's
+# last reading (-3.2 against +0.5 ps, commit 99d53d5).
+source [file join [file dirname [info script]] slice_straps.tcl]
+
+# Rounds on the routed wires. Each round extracts the parasitics as sign-off does and
+# reads the design; a clean reading ends the ECO, and otherwise the round repairs what it
+# reads and routes the nets it changed, which moves a few neighbours, so that the next
+# round reads them anew. Nothing changes after the last reading: sign-off read slew
+# misses on two nets that the last hold repair had laid again (commit 99d53d5). The
+# first rounds also repair hold with its margin and lay detoured nets again; the later
+# ones repair only the ends that miss hold. A reading that is not clean after
+# TOP_ECO_END_ROUNDS rounds of repair is left as it is, with a warning.
+set round 0
+while {[info exists ::env(TOP_ECO_TRIM_PORTS)] && $::env(TOP_ECO_TRIM_PORTS) ne ""} {
+  incr round
   eco_extract eco_routed_$round
+  if {[eco_reading eco_routed_$round]} {
+    break
+  }
+  if {$round > $::env(TOP_ECO_END_ROUNDS)} {
+    utl::warn FLW 998 "eco: the reading after $::env(TOP_ECO_END_ROUNDS) rounds is not clean"
+    break
+  }
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   global_route -start_incremental
-  if {$round > $::env(TOP_ECO_END_ROUNDS)} {
-    # Only the ends that miss: with a margin in hand everywhere, the repair put 41 hold
-    # buffers in for one end 0.8 ps short, and the 87 nets laid again moved bus inputs
-    # 4.7 ps short of setup at sign-off (commit bef6526). Slew is repaired after it.
-    set ::eco_end_nets {}
-    repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -hold_missed_only -verbose
-    unset_case_analysis [get_ports scan_en]
-    eco_size_slew_drivers $::env(TOP_ECO_SLEW_LIMIT) $::env(TOP_ECO_SLEW_MARGIN) \
-      $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SLEW_BUFFERS) $::env(TOP_ECO_SLEW_INVERTERS) \
-      $::env(REPORTS_DIR)/5_4_eco_slew.rpt
-    set_case_analysis 0 [get_ports scan_en]
+  eco_trim_input_paths $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_TRIM_HOLD_MARGIN) \
+    $::env(TOP_ECO_TRIM_PORTS) $::env(TOP_ECO_PORT_BUFFER_CELLS) $::env(TOP_ECO_TRIM_BUFFER_CELLS)
+  # The other paths short of setup on these wires (sign-off read the reset into the
+  # third slice at -12.8 ps behind a row of nine buffers that the earlier repair
+  # strung, run so_end2). The repair takes up the wires of every net that it tries,
+  # kept or not: aimed at the ECO's margin, it tried and took back changes on output
+  # paths 3 ps inside that margin in every round, and 116 nets were laid again each
+  # time, so that it aims only at the reading's margin here.
+  repair_timing -setup -setup_margin $::env(TOP_ECO_END_SETUP_MARGIN) -verbose
+  # Hold once more on these wires: the rounds' changes to the input paths left hold
+  # misses at FF that no later step read (u_key.header_0[225] at -6.8 ps and the scan
+  # input of u_bus_north.q[2] at -5.1 ps, commit bef6526). The hold repair judges the
+  # nets it changes on estimates and put up to 74 ps of hold buffers on bus inputs
+  # with 45 ps of hold slack once routed, so the later rounds leave the detours alone
+  # and repair only the ends that miss: with a margin in hand everywhere, the repair put
+  # 41 hold buffers in for one end 0.8 ps short, and the 87 nets laid again moved bus
+  # inputs 4.7 ps short of setup at sign-off (commit bef6526).
+  if {$round <= $::env(TOP_ECO_END_HOLD_ROUNDS)} {
+    eco_detoured_nets $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_DETOUR_RATIO) \
+      $::env(TOP_ECO_DETOUR_LEAST)
+    repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
   } else {
-    eco_trim_input_paths $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_TRIM_HOLD_MARGIN) \
-      $::env(TOP_ECO_TRIM_PORTS) $::env(TOP_ECO_PORT_BUFFER_CELLS)
-    # The other paths short of setup on these wires (sign-off read the reset into the
-    # third slice at -12.8 ps behind a row of nine buffers that the earlier repair
-    # strung, run so_end2)
-    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
-    # Hold once more on these wires: the rounds' changes to the input paths left hold
-    # misses at FF that no later step read (u_key.header_0[225] at -6.8 ps and the scan
-    # input of u_bus_north.q[2] at -5.1 ps, commit bef6526). The hold repair judges the
-    # nets it changes on estimates and put up to 74 ps of hold buffers on bus inputs
-    # with 45 ps of hold slack once routed, so the later rounds leave hold and the
-    # detours alone and take such buffers off again.
-    if {$round <= $::env(TOP_ECO_END_HOLD_ROUNDS)} {
-      eco_detoured_nets $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_DETOUR_RATIO) \
-        $::env(TOP_ECO_DETOUR_LEAST)
-      repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
-    }
-    # Slew once more on the routed wires. The repair of slew above judges the wires it
-    # changes on estimates, and sign-off read 14 misses on the routed top (run top_rH:
-    # _42256_/A2 at 0.376 ns behind a BUFx2 on a long wire, the scan enable's loads
-    # behind another, against 0.32); the same timer on these parasitics reads each of
-    # them. The scan enable is held at 0 in the functional constraints, and in this
-    # session its loads then drop out of the slew report (10 of sign-off's misses were
-    # on them, run so_end3), so the hold is lifted for the repair.
-    unset_case_analysis [get_ports scan_en]
-    eco_size_slew_drivers $::env(TOP_ECO_SLEW_LIMIT) $::env(TOP_ECO_SLEW_MARGIN) \
-      $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SLEW_BUFFERS) $::env(TOP_ECO_SLEW_INVERTERS) \
-      $::env(REPORTS_DIR)/5_4_eco_slew.rpt
-    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -hold_missed_only -verbose
   }
+  # Slew last, on the routed wires. The repair of slew above judges the wires it
+  # changes on estimates, and sign-off read 14 misses on the routed top (run top_rH:
+  # _42256_/A2 at 0.376 ns behind a BUFx2 on a long wire, the scan enable's loads
+  # behind another, against 0.32); the same timer on these parasitics reads each of
+  # them. The scan enable is held at 0 in the functional constraints, and in this
+  # session its loads then drop out of the slew report (10 of sign-off's misses were
+  # on them, run so_end3), so the hold is lifted for the repair.
+  unset_case_analysis [get_ports scan_en]
+  eco_size_slew_drivers $::env(TOP_ECO_SLEW_LIMIT) $::env(TOP_ECO_SLEW_MARGIN) \
+    $::env(TOP_ECO_HOLD_MARGIN) $::env(TOP_ECO_SLEW_BUFFERS) $::env(TOP_ECO_SLEW_INVERTERS) \
+    $::env(REPORTS_DIR)/5_4_eco_slew.rpt
+  set_case_analysis 0 [get_ports scan_en]
   set fixed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -788,12 +1007,11 @@ for {set round 1} {[info exists ::env(TOP_ECO_TRIM_PORTS)] && $::env(TOP_ECO_TRI
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_end${round}_drc.rpt -verbose 1
 }
 
+# Fill and the supply connections change no signal wire and no cell that the reading
+# timed.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-# M7 straps over the slices, where the routed wires leave their tracks free
-source [file join [file dirname [info script]] slice_straps.tcl]
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 utl::info FLW 981 "eco: database written"
