@@ -12,6 +12,15 @@ TARGETS_SLICE_SPEF ?= build/acl_slice/final.spef
 TARGETS_TOP_DEF ?= build/harrier_acl/final.def
 TARGETS_TOP_NETLIST ?= build/harrier_acl/final.v
 TARGETS_TOP_SPEF ?= build/harrier_acl/final.spef
+
+# Flat timing reads each level's wires as sign-off extracts them. The router's own
+# extraction reads the top's long bus wires about 20 ps faster (u_bus_south.q[1085]:
+# 61.2 against 80.7 ps of wire at SS, commit 99d53d5), so that on it the flat check
+# judged the top's own input paths on other delays than the top's sign-off did.
+TARGETS_SIGNOFF_SLICE_SPEF ?= $(TARGETS_BUILD)/spef/acl_slice.spef
+TARGETS_SIGNOFF_TOP_SPEF ?= $(TARGETS_BUILD)/spef/harrier_acl.spef
+TARGETS_RC_RUN = openroad -exit -no_splash -no_init -threads $(THREADS) flow/common/signoff_rc.tcl
+TARGETS_CUT_OHMS := V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 TARGETS_SLICE_LEF ?= build/acl_slice/abstract/acl_slice.lef
 TARGETS_SLICE_LIB_SS ?= build/acl_slice/abstract/acl_slice_SS.lib
 
@@ -41,7 +50,7 @@ TARGETS_SRAM_2048X39_W := 1.0e-3
 # A non-leaf clock wire may leave the clock layers for this long to reach a pin
 TARGETS_STUB_MAX_UM := 2
 
-TARGETS_PHONY := targets targets-utilization targets-slvt targets-flat targets-ir targets-rules \
+TARGETS_PHONY := targets targets-utilization targets-slvt targets-spef targets-flat targets-ir targets-rules \
   compliance test-targets test-targets-utilization test-targets-slvt test-targets-flat test-targets-ir \
   test-targets-rules test-compliance
 .PHONY: $(TARGETS_PHONY)
@@ -77,11 +86,23 @@ targets-slvt:
 
 # ---------------------------------------------------------------- flat timing, skew, insertion
 
-targets-flat:
+# each level's parasitics as sign-off extracts them, from its routed DEF
+targets-spef:
+	mkdir -p $(TARGETS_BUILD)/spef
+	LEF_FILES="$(TARGETS_SLICE_LEFS)" DEF_FILE=$(TARGETS_SLICE_DEF) SPEF_FILE=$(TARGETS_SIGNOFF_SLICE_SPEF) \
+	RCX_RULES=$(KIT_DIR)/rcx_patterns.rules CUT_OHMS="$(TARGETS_CUT_OHMS)" \
+	$(TARGETS_RC_RUN) > $(TARGETS_BUILD)/spef/acl_slice.log 2>&1 \
+	  || (tail -20 $(TARGETS_BUILD)/spef/acl_slice.log; exit 1)
+	LEF_FILES="$(TARGETS_TOP_LEFS)" DEF_FILE=$(TARGETS_TOP_DEF) SPEF_FILE=$(TARGETS_SIGNOFF_TOP_SPEF) \
+	RCX_RULES=$(KIT_DIR)/rcx_patterns.rules CUT_OHMS="$(TARGETS_CUT_OHMS)" \
+	$(TARGETS_RC_RUN) > $(TARGETS_BUILD)/spef/harrier_acl.log 2>&1 \
+	  || (tail -20 $(TARGETS_BUILD)/spef/harrier_acl.log; exit 1)
+
+targets-flat: targets-spef
 	mkdir -p $(TARGETS_BUILD)/flat
 	LEF_FILES="$(TARGETS_FLAT_LEFS)" LIB_FILES_SS="$(call TARGETS_LIBS,SS)" LIB_FILES_FF="$(call TARGETS_LIBS,FF)" \
-	TOP=harrier_acl TOP_NETLIST=$(TARGETS_TOP_NETLIST) TOP_SPEF=$(TARGETS_TOP_SPEF) \
-	BLOCK_NETLIST=$(TARGETS_SLICE_NETLIST) BLOCK_SPEF=$(TARGETS_SLICE_SPEF) BLOCK_MASTER=acl_slice BLOCK_CLOCK_PIN=clk \
+	TOP=harrier_acl TOP_NETLIST=$(TARGETS_TOP_NETLIST) TOP_SPEF=$(TARGETS_SIGNOFF_TOP_SPEF) \
+	BLOCK_NETLIST=$(TARGETS_SLICE_NETLIST) BLOCK_SPEF=$(TARGETS_SIGNOFF_SLICE_SPEF) BLOCK_MASTER=acl_slice BLOCK_CLOCK_PIN=clk \
 	SDC_FILE=constraints/harrier_acl.func.sdc CLOCK=clk MACRO_CELLS="fakeram7_*" \
 	SKEW_MAX_PS=$(TARGETS_SKEW_MAX_PS) INSERTION_MAX_PS=$(TARGETS_INSERTION_MAX_PS) \
 	REPORT_DIR=$(TARGETS_BUILD)/flat \
@@ -207,10 +228,10 @@ test-targets-utilization:
 test-targets-slvt:
 	tests/targets_slvt.sh $(TARGETS_SLICE_DEF) $(TARGETS_TOP_DEF) $(TARGETS_TESTS)/slvt "$(PYTHON)"
 
-test-targets-flat:
+test-targets-flat: targets-spef
 	LEF_FILES="$(TARGETS_FLAT_LEFS)" LIB_FILES_SS="$(call TARGETS_LIBS,SS)" LIB_FILES_FF="$(call TARGETS_LIBS,FF)" \
-	TOP=harrier_acl TOP_NETLIST=$(TARGETS_TOP_NETLIST) TOP_SPEF=$(TARGETS_TOP_SPEF) \
-	BLOCK_SPEF=$(TARGETS_SLICE_SPEF) BLOCK_MASTER=acl_slice BLOCK_CLOCK_PIN=clk \
+	TOP=harrier_acl TOP_NETLIST=$(TARGETS_TOP_NETLIST) TOP_SPEF=$(TARGETS_SIGNOFF_TOP_SPEF) \
+	BLOCK_SPEF=$(TARGETS_SIGNOFF_SLICE_SPEF) BLOCK_MASTER=acl_slice BLOCK_CLOCK_PIN=clk \
 	SDC_FILE=constraints/harrier_acl.func.sdc CLOCK=clk MACRO_CELLS="fakeram7_*" \
 	SKEW_MAX_PS=$(TARGETS_SKEW_MAX_PS) INSERTION_MAX_PS=$(TARGETS_INSERTION_MAX_PS) \
 	tests/targets_flat.sh $(TARGETS_SLICE_NETLIST) $(TARGETS_TESTS)/flat "$(PNR_RUN)"
