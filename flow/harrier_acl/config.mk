@@ -182,8 +182,8 @@ export TOP_ECO_END_HOLD_ROUNDS = 4
 export TOP_ECO_END_SETUP_MARGIN = 2
 export TOP_ECO_END_HOLD_MARGIN = 2
 export TOP_ECO_SLEW_READ_MARGIN = 2
-# A net on a path short of setup is laid again when its wire is longer than this many
-# times the span of its pins plus this length (um)
+# A net on a path short of setup, or with a pin over the slew read limit, is laid again
+# when its wire is longer than this many times the span of its pins plus this length (um)
 export TOP_ECO_DETOUR_RATIO = 2
 export TOP_ECO_DETOUR_LEAST = 20
 # Percent of cell area that the ECO's repairs may spend for 1% of the period
@@ -194,9 +194,10 @@ export TOP_ECO_RC_EXE = openroad
 export TOP_ECO_CUT_OHMS = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 # Slew margin (%) of the ECO's repair of slew and capacitance
 export TOP_ECO_SLEW_MARGIN = 10
-# The slew limit (ps) of the kit's slow views, and the masters that the ECO's last slew
-# repair tries for drivers of pins over it on the routed wires, weakest first (a logic
-# cell tries its own other sizes and Vt flavours)
+# The slew limit (ps) of the kit's slow views, and the masters that the ECO's slew repair
+# tries for drivers of pins over its read limit on the routed wires, weakest first (a
+# logic cell tries its own other sizes and Vt flavours); a net split for slew tries the
+# same buffers
 export TOP_ECO_SLEW_LIMIT = 320
 export TOP_ECO_SLEW_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
@@ -205,7 +206,7 @@ export TOP_ECO_SLEW_INVERTERS = INVx4_ASAP7_75t_SL INVx6_ASAP7_75t_SL INVx8_ASAP
 # Masters that the ECO tries for port buffers on paths that miss setup
 export TOP_ECO_PORT_BUFFER_CELLS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL \
   BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
-# M7 straps over the slices, laid after the ECO's routing (slice_straps.tcl): the clearance
+# M7 straps over the slices, laid after the ECO's first routing (slice_straps.tcl): the clearance
 # (um) kept along the track from any wire or via, and the grid's vias that join them to
 # the slices' M6 pins and to the M8 straps
 export TOP_STRAP_CLEARANCE = 0.3
