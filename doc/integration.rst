@@ -249,13 +249,13 @@ project allocates 1.5% (9.45 mV at 0.63 V) to the slice and 1.5% to the top,
 since their drops add, and each level's sign-off limits carry its share. This
 is an allocation, not a measurement. The slice's own drop analysis is fed only
 where the top's vias from its M7 straps land on the slice's M6 supply pins, at
-the places of the copy that has the fewest of them (``u_slice1``: 6,676 on VDD,
-7,056 on VSS; ``make slice-feed-points`` writes them into
+the places of the copy that has the fewest of them (``u_slice0``: 7,119 on VDD,
+6,300 on VSS; ``make slice-feed-points`` writes them into
 ``signoff/acl_slice.toml`` from the top's routed DEF). The measured figures and
 what limits them stand in the README's targets table, in ``signoff/pending``
-and in runs/top_drop.rst: the top misses its 1.5% (5.47% on VDD in sign-off's
-reading of commit 99d53d5, runs/top_relayout.rst), mostly in its M8 and M9 mesh and in the strap tracks
-over the slices that the bus wires hold.
+and in runs/top_drop.rst: the top misses its 1.5% (5.64% on VDD in sign-off's
+reading of commit 4f00248, runs/top_eco_readings.rst), mostly in its M8 and M9 mesh and
+in the strap tracks over the slices that the bus wires hold.
 
 Port budgets
 ------------

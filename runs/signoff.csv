@@ -25,16 +25,16 @@ harrier_acl,bench_load_completed_pct,84.1
 harrier_acl,bench_lookup_rate_pct,100
 harrier_acl,bench_workload_end_ns,24923.6
 harrier_acl,bench_workload_start_ns,16332.8
-harrier_acl,cell_area_um2,9644.01
+harrier_acl,cell_area_um2,9646.97
 harrier_acl,core_area_um2,716262
 harrier_acl,die_area_um2,716262
 harrier_acl,excepted_endpoints,168
 harrier_acl,exceptions,8
-harrier_acl,hold_slack_ns,0.004853
+harrier_acl,hold_slack_ns,0.006435
 harrier_acl,max_delays_ns,0.357
 harrier_acl,period_ns,0.714
-harrier_acl,power_mw,1083.79
-harrier_acl,setup_slack_ns,-0.003215
+harrier_acl,power_mw,1083.81
+harrier_acl,setup_slack_ns,0.003023
 harrier_acl,synth_cells,35052
 harrier_acl,timed_endpoints,54606
-harrier_acl,wire_length_um,2.40399e+06
+harrier_acl,wire_length_um,2.40343e+06
