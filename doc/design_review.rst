@@ -87,7 +87,7 @@ open.
        track, 1,088 groups. The router ignores the width table, so sign-off DRC
        is the check for a wide M7 wire.
      - product-rule report, DRC of the routed top
-     - pass. Top run of commit 99d53d5 (runs/top_relayout.rst): the product-rule report finds the
+     - pass. Top run of commit 4f00248 (runs/top_eco_readings.rst): the product-rule report finds the
        reserved M7 tracks, 3,123 of 12,493, none holding a wire, pin or
        full-length blockage, and DRC passes on the deck's 1,440 windows
    * - R6
@@ -98,10 +98,9 @@ open.
      - SLVT flops and buffers on both bus paths, a slice as flat as 1.2:1
        allows, and the whole path budgeted.
      - ``pkt_wr_out`` port slack at SS
-     - fail. Top run of commit 99d53d5 (runs/top_relayout.rst): 17 endpoints miss setup at SS, the
-       five worst bus inputs; the open extraction's reading of the same layout
-       has two ``pkt_wr_out`` outputs among its misses (-1.2 ps at
-       ``pkt_wr_out[65]``), listed in ``signoff/pending`` (harrier_acl:slack)
+     - pass. Top run of commit 4f00248 (runs/top_eco_readings.rst): setup met at SS on every
+       endpoint, the worst +3.0 ps (into ``u_ctrl.u_regs``), the worst bus
+       input +4.8 ps
    * - R7
      - The farthest slice clock pin needs about 300 ps of RVT buffers against
        the 250 ps planned for it.
@@ -109,8 +108,8 @@ open.
      - LVT clock buffers at both levels, 280 ps to the slice pin and 280 ps
        inside including clock gates, 560 ps of 650.
      - flat insertion and skew script
-     - pass. ``make targets`` on the top of commit becdf1d: flat insertion
-       585.6 ps, skew 79.2 ps over 38,140 clock pins at SS
+     - pass. ``make targets`` on the top of commit 56f8a11: flat insertion
+       586.1 ps, skew 75.3 ps over 38,140 clock pins at SS
    * - R8
      - In the slice's edge-10 cycle the match register, the 395 um wire to the
        band, a first select and a full 2-way node take 798 ps (838 ps with
@@ -136,11 +135,9 @@ open.
      - The 4-way merge from all six pairwise compares at edge 15, and the chain
        accumulation alone at edge 16.
      - placed timing of the top
-     - pass. Top run of commit 99d53d5 (runs/top_relayout.rst): setup misses at SS only on bus ports
-       (17 endpoints, worst -3.2 ps, bus inputs of the south rank), and met on
-       every other path at every corner and mode, the merge paths among them
-       in the open extraction's reading of the same layout; no run reports
-       them apart
+     - pass. Top run of commit 4f00248 (runs/top_eco_readings.rst): setup and hold met at every
+       corner and mode (setup +3.0 ps and hold +6.4 ps at SS), the merge paths
+       among them; no run reports them apart
    * - R11
      - The placed count is well above the synthesized one (hold buffers on
        about 1,370 SRAM inputs a slice, 8 to 24% growth), and the slice was
@@ -149,7 +146,7 @@ open.
      - ``ENTRIES`` is set from the placed count after the first placement, and
        the slice is sized for 56% after growth (about 139,000 um2).
      - utilization script
-     - pass. ``make targets`` on the build of commit becdf1d: the slice at
+     - pass. ``make targets`` on the build of commit 56f8a11: the slice at
        56.08% (design point 56%, 55.5% to 56.5%)
    * - R12
      - The die height does not add up, since 15 + 350 + 190 + 350 + 15 is
@@ -179,7 +176,7 @@ open.
        runs from all ones
      - pass (bench, simulator). Scan shift simulation (section Results): every
        chain passes; the release 1.0 run scanned 16 chains of the slice and 72
-       of the top. Top run of commit 99d53d5 (runs/top_relayout.rst): gate-level runs 24 of 24
+       of the top. Top run of commit 4f00248 (runs/top_eco_readings.rst): gate-level runs 24 of 24
    * - R15
      - ``aresetn`` alone while the engine is busy (about 48 ``clk`` cycles for
        an access, 2,048 for init) lets software stage data or start a command
@@ -217,7 +214,7 @@ open.
      - reset_both, ecc, floorplan outline report
      - pass (bench, simulator, top floorplan outline). The port offset of 30 ps
        is in the functional constraints, and the crossings meet it in the
-       Top run of commit 99d53d5 (runs/top_relayout.rst)
+       Top run of commit 4f00248 (runs/top_eco_readings.rst)
    * - R19
      - Software can restage the data registers while a command waits up to 32
        cycles for its slot, so the table gets the new word 0 with the old
@@ -256,9 +253,8 @@ open.
        cannot be floorplanned. If the count calls for more, the planned size
        is corrected in the documents with this reason.
      - bus slew at SS on the routed top
-     - pass for the bus. Top run of commit 99d53d5 (runs/top_relayout.rst): no slew miss on the bus; the
-       electrical check fails on two pins of the ``scan_in[6]`` path (0.331 ns
-       at ``hold23251/A`` against 0.32), listed in ``signoff/pending``
+     - pass. Top run of commit 4f00248 (runs/top_eco_readings.rst): no slew miss on the bus,
+       and the electrical check passes all 13 items
    * - R23
      - SEC-DED correction of the index word (about 390 ps) with the wire to the
        centre and the queue write does not fit one cycle.
@@ -273,9 +269,9 @@ open.
      - minor
      - SLVT port buffers and capture flops on the input side as well.
      - ``pkt_wr_in`` port slack at SS
-     - fail. Top run of commit 99d53d5 (runs/top_relayout.rst): input setup at SS -3.2 ps at
-       ``pkt_wr_in[777]``, 17 endpoints short, hold met (+4.9 ps at SS), listed
-       in ``signoff/pending`` (harrier_acl:slack)
+     - pass. Top run of commit 4f00248 (runs/top_eco_readings.rst): input setup at SS +4.8 ps at
+       the worst bus inputs of the south rank (``pkt_wr_in[230]`` among them),
+       hold met (+6.4 ps at SS)
    * - R25
      - A 24 um channel would carry about 926 vertical wires (write data, key,
        a 256-bit read-back and controls) beside the SRAM pin escapes.
@@ -317,10 +313,10 @@ open.
        slice has M7 straps of both supplies over its whole width. The slice's
        drop analysis is fed only where the top has straps.
      - grid and drop checks of the top's sign-off, summed drop script
-     - fail. Top run of commit 99d53d5 (runs/top_relayout.rst): grid passes, drop 5.47% on VDD and
-       5.08% on VSS against 1.5%; ``make targets``: summed drop 4.342% on VDD
-       and 3.299% on VSS against 3%; the slice's own drop, fed where the top's
-       vias land, 0.717% (run slice_ir)
+     - fail. Top run of commit 4f00248 (runs/top_eco_readings.rst): grid passes, drop 5.64% on VDD and
+       5.05% on VSS against 1.5%; ``make targets``: summed drop 4.062% on VDD
+       and 3.385% on VSS against 3%; the slice's own drop, fed where the top's
+       vias land, 0.720% (run slice_ir2)
    * - N4
      - A command that outlives an AXI reset completes after both response
        halves have cleared, flips the ``clk`` half and so answers a request

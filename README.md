@@ -18,30 +18,31 @@ shows a routed slice.
 
 Figures from the runs named, on this machine; each run's record in runs/ names its
 commit. The front end's reset mend and the SRAM check derate (commit bef6526) were laid
-out in the top again (runs/top_relayout.rst); the slice's layout did not change and was
-rebuilt bit for bit. "Slice run" below is the slice's full sign-off of commit 9c47fb7
-(SIGNOFF PASS, 2,464 s at six jobs), "top run" the top's full sign-off of commit 99d53d5
-(SIGNOFF OPEN, not signed off, 6,003 s at twelve jobs, with `--record`), and "targets"
-`make targets` on that top's build; all on 2026-12-25 and 2026-12-26.
+out in the top again (runs/top_relayout.rst), and the top's ECO now reads the routed
+design again after every change (runs/top_eco_readings.rst); the slice's layout did not
+change. "Slice run" below is the slice's full sign-off of commit 9c47fb7 (SIGNOFF PASS,
+2,464 s at six jobs), "top run" the top's full sign-off of commit 4f00248 (SIGNOFF OPEN,
+not signed off, 97 minutes at twelve jobs, with `--record`), and "targets" `make targets`
+on that top's build; all on 2026-12-25 and 2026-12-26.
 
 | Target (the specification's) | Measured | Met | Run |
 |---|---|---|---|
-| clk 1.4 GHz (714 ps), slice | SIGNOFF PASS: 29 checks pass (setup +14.7 ps, hold +13.0 ps, drc, lvs, gatesim 24 of 24, mutants, ir 0.73%, record) | met | slice run; drop 0.717% with the relaid top's feed points (run slice_ir, `--only ir`) |
-| clk 1.4 GHz (714 ps), top | setup -3.2 ps at SS on 17 endpoints (the five worst all bus inputs of the south rank), hold +4.9 ps at SS; FF setup +93.0 ps, hold +8.8 ps; clocks (skew 49.5 ps, port-register skew 16.3 ps, clock slew 40.8 ps), lvs, routing, grid and drc pass (drc on 1,440 of 7,200 windows); electrical misses two slew pins (0.331 ns against 0.32 on the `scan_in[6]` path) | missed | top run |
-| Flat timing, both levels | SS setup -4.8 ps on 12 endpoints, SS hold +1.5 ps; FF met (setup +101.2 ps, hold +9.0 ps), with the port budgets against the top's own registers as in its sign-off | missed | targets (runs/flat_timing.rst for the reference) |
+| clk 1.4 GHz (714 ps), slice | SIGNOFF PASS: 29 checks pass (setup +14.7 ps, hold +13.0 ps, drc, lvs, gatesim 24 of 24, mutants, ir 0.73%, record) | met | slice run; drop 0.720% with the new top's feed points (run slice_ir2, `--only ir`) |
+| clk 1.4 GHz (714 ps), top | setup +3.0 ps at SS (bus inputs +4.8 ps), hold +6.4 ps at SS; TT setup +64.0 ps, hold +13.3 ps; FF setup +93.1 ps, hold +8.8 ps; shift met; clocks (skew 49.6 ps, port-register skew 16.4 ps, clock slew 40.8 ps), electrical 13 of 13, lvs, routing, grid and drc pass (drc on 1,440 of 7,200 windows) | met | top run |
+| Flat timing, both levels | SS setup +3.0 ps, hold +6.7 ps; FF setup +81.1 ps, hold +8.8 ps, on each level's wires as sign-off extracts them and the port budgets against the top's own registers as in its sign-off | met | targets (runs/top_eco_readings.rst for the router's own parasitics, which read -7.0 ps and -3.4 ps at SS) |
 | Lookup rate 100% | 100% | met | bench `+test=workload` in sign-off's bench check, top run |
 | Key to result at most 22 cycles | 20 | met | bench `+test=workload`, top run |
 | No router violations | slice 0, top 0 | met | slice run, top run (sign-off's routing figures) |
-| Skew 120 ps over every clk register | 79.2 ps over 38,140 clock pins, flat at SS | met | targets |
-| Insertion at most 650 ps | 585.6 ps, flat at SS | met | targets |
+| Skew 120 ps over every clk register | 75.3 ps over 38,140 clock pins, flat at SS | met | targets |
+| Insertion at most 650 ps | 586.1 ps, flat at SS | met | targets |
 | SLVT at most 32% of cells | 15.00% over both levels (slice 12.66%, top 23.94%) | met | targets |
-| Static IR drop 3% over both levels, 1.5% at each | top 5.47% VDD and 5.08% VSS with the slices' current; slice 0.717% fed only where the top's vias land on its M6 pins; summing script (`make targets-ir`, the router's analysis) 4.342% VDD, 3.299% VSS | missed (top) | top run, slice_ir and targets; the study: runs/top_drop.rst |
+| Static IR drop 3% over both levels, 1.5% at each | top 5.64% VDD and 5.05% VSS with the slices' current; slice 0.720% fed only where the top's vias land on its M6 pins; summing script (`make targets-ir`, the router's analysis) 4.062% VDD, 3.385% VSS | missed (top) | top run, slice_ir2 and targets; the study: runs/top_drop.rst |
 | Partitions at 56%, at most 1.2:1 | 56.08%, 394.74 x 337.77 um (133,331 um2), 1.169:1 | met | targets |
 | Top outline at most 720,000 um2 | 799.52 x 895.86 um, 716,262 um2 | met | sign-off's goals check, top run |
 | Product rules | clock layers, padding, M7 reserve and kit rules clean; clock spacing: slice 4 pairs, top 7 pairs and 4 nets without the rule | missed | `make compliance` within targets |
 | Mutants 85% caught | slice 93.3%, top 93.3% | met | sign-off's mutant check, slice run and top run |
 | Coverage 90% lines and branches | 100% and 100% at both levels | met | sign-off's coverage check, slice run and top run |
-| Cells about 270,000 | 190,864 synthesized over all levels (4 x 38,953 + 35,052); 296,240 placed with buffers, tree and taps (4 x 58,710 + 61,400) | estimate | sign-off's figures, slice run and top run |
+| Cells about 270,000 | 190,864 synthesized over all levels (4 x 38,953 + 35,052); 296,284 placed with buffers, tree and taps (4 x 58,710 + 61,444) | estimate | sign-off's figures, slice run and top run |
 
 ## Status
 
@@ -54,36 +55,32 @@ The slice is signed off: the slice run printed SIGNOFF PASS with all 29 checks, 
 LVS included, on the same layout as release 1.0 and with the planned cell limit of the
 specification's lock. The top's new layout moved where its vias land on the slices' M6
 pins, so the slice's feed points were made again from it and its drop check was run
-again alone (0.717%, run slice_ir); the slice's full sign-off has not been repeated
+again alone (0.680% on VDD and 0.720% on VSS, run slice_ir2); the slice's full sign-off has not been repeated
 with them.
 
-The top is not signed off. The top run printed SIGNOFF OPEN with 26 checks passed,
-among them the bench, gate-level simulation, equivalence, crossings (with the new path
-from `aresetn` to the response valids listed and not verified by the check), mutants,
-coverage, clocks, lvs, routing and drc on its 1,440 windows; the three open checks are
-listed in `signoff/pending` with their figures:
+The top is not signed off. The top run printed SIGNOFF OPEN with 28 checks passed, among
+them slack at every corner and mode, electrical, the bench, gate-level simulation,
+equivalence, crossings (with the path from `aresetn` to the response valids listed and
+not verified by the check), mutants, coverage, clocks, lvs, routing and drc on its 1,440
+windows. The one open check is the static drop, 5.64% on VDD and 5.05% on VSS against
+1.5%, listed in `signoff/pending` with its figures.
 
-- slack: setup -3.2 ps at SS on 17 endpoints, the five worst all bus inputs of the
-  south rank, where the ECO's own last reading of the same layout was +0.5 ps;
-- electrical: slew of 0.331 ns and 0.326 ns on two pins of the `scan_in[6]` path,
-  after the ECO's last hold repair resized a cell and laid its nets again;
-- ir: 5.47% on VDD and 5.08% on VSS against 1.5% (6.37% and 5.30% at release 1.0).
-
-The top's ECO (runs/top_relayout.rst) now ends with six rounds on the routed wires,
-extracted again as sign-off does, the first four also laying detoured nets of short
-paths again and repairing hold, then a round that repairs hold only at the ends that
-miss. It lays the M7 straps over the slices that the grid could not (runs/top_supply.rst)
-and gives the vias at strap ends that a wire keeps short one cut row fewer
-(runs/top_drop.rst). A drop study (`make drop-study`, runs/top_drop.rst) finds the M8
-and M9 mesh the largest part of the top's drop and the strap tracks over the slices
-that the bus wires hold the next; more M8 would load the bus wires, whose inputs now miss
-setup by 3.2 ps, and closing the strap tracks for the straps left the router over a hundred
-thousand violations.
+The top's ECO (runs/top_eco_readings.rst) lays the M7 straps over the slices that the
+grid could not (runs/top_supply.rst), joins them to the grid's straps across short gaps,
+and then works in rounds on the routed wires: each round extracts them as sign-off does
+and reads setup, hold and slew, and the ECO ends at the first clean reading, so that
+nothing but fill follows it. A drop study (`make drop-study`, runs/top_drop.rst) finds
+the M8 and M9 mesh the largest part of the top's drop and the strap tracks over the
+slices that the bus wires hold the next; more M8 would load the bus wires, whose inputs
+meet setup by 4.8 ps, and closing the strap tracks for the straps left the router over
+a hundred thousand violations. `make handoff` wrote both levels' views from this layout,
+and its checks of the files passed.
 
 Also open, each listed with its figure in `signoff/pending`: the summed drop, clock
-spacing in the product rules, flat timing (-4.8 ps setup at SS, hold and FF met), and
-the top's hand-off abstract, which covers M7 whole and so hides from a chip router the
-one track in four that the layout keeps free for it.
+spacing in the product rules, the flow's own final report on the router's extraction
+(setup -7.0 ps and hold -2.5 ps at SS, where sign-off's extraction reads +3.0 ps and
++6.4 ps), and the top's hand-off abstract, which covers M7 whole and so hides from a
+chip router the one track in four that the layout keeps free for it.
 
 ## Release 1.0
 
@@ -130,7 +127,7 @@ check and the fault runs of the utilization and feed-point checks included.
 
 `make signoff` rebuilds both levels to GDS, runs the full sign-off at each
 level and then the project's own target scripts, the scan shift runs and the
-four-state run. It is not part of `make ci`; at twelve jobs the top's full sign-off took 6,003 s in the top run (its DRC 6,002 s of them, beside the other checks), and in the release run the slice's took 3,402 s and the whole of `make signoff` 14,748 s.
+four-state run. It is not part of `make ci`; at twelve jobs the top's full sign-off took 97 minutes in the top run (its DRC 5,770 s, beside the other checks), and in the release run the slice's took 3,402 s and the whole of `make signoff` 14,748 s.
 
 | Target | What it builds |
 |---|---|
@@ -144,7 +141,7 @@ four-state run. It is not part of `make ci`; at twelve jobs the top's full sign-
 | `make equiv-slice`, `make equiv-top` | equivalence of the routed netlist with the RTL |
 | `make scan-shift-slice`, `make scan-shift-top` | a shift through every chain of the routed netlists at 200 MHz |
 | `make eco-slice`, `make eco-top` | the scripted ECO on each routed database |
-| `make targets` | utilization, SLVT share, flat timing with skew and insertion, summed IR drop and product rules |
+| `make targets` | utilization, SLVT share, flat timing with skew and insertion (each level's parasitics extracted as sign-off does, `make targets-spef`), summed IR drop and product rules |
 | `make compliance` | the per-rule product compliance report of both routed levels (`make test-compliance` for its fault runs) |
 | `make handoff` | GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF and SDC of each level, with a manifest, in `build/handoff/` |
 | `make feed-points` | regenerates the drop analysis's feed points from the top's grid (`feed-points-check` fails when they are stale) |
