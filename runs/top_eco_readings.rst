@@ -175,7 +175,8 @@ those of ``u_slice0``, which now has the fewest) and its drop check run alone wi
 The feed points' fault test assumed that ``u_slice1`` held the fewest vias, and a
 clean-clone ``make ci`` of commit d1d2c11 failed on it alone (38 of 39 steps, 1,713 s,
 the routed top equal to this build's, SHA-256 ``73f9607e...``). It now takes the copy
-from the configuration (commit 338f77f) and passes.
+from the configuration (commit 338f77f), and ``make ci`` on a clean clone of commit
+54e1344, with an empty build folder and HOME, passed 39 steps of 39 in 1,583 s.
 
 ``make handoff`` wrote both levels' views from this build (each level's file checks
 passed, and the manifest lists both levels).
@@ -185,8 +186,6 @@ What was not run
 
 - The slice's full sign-off was not repeated with the new feed points; only its drop
   check ran with them (run slice_ir2).
-- ``make ci`` did not run again on a clean clone after the fault test's mend; that
-  step passed alone (``make test-slice-feed-points``).
 - Flat timing on the router's own parasitics is no longer a check; its figures above
   come from one run of the check script on them (run flat15flow).
 
